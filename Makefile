@@ -1,0 +1,23 @@
+# Census flow matcher: build, checks and hand-off views
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+THREADS ?= 4
+
+.PHONY: all cases sim-all synth place route final handoff signoff ci check-floorplan scan-sim reset-sim clean
+
+all: final handoff
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+# Reference model cases
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# Tool-specific rules live in tools/
+-include tools/sim.mk
+-include tools/synth.mk
+-include tools/flow.mk
+-include tools/test.mk
