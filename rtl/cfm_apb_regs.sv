@@ -137,9 +137,12 @@ module cfm_apb_regs
     endcase
   end
 
+  // Every clock gate also opens during reset, so its registers take their reset values at a
+  // clock edge even when the synchronized reset shows no falling edge, as in a simulation that
+  // starts at 0 or at random.
   cfm_clock_gate u_response_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(accept | !rst_n),
     .test_enable(scan_en),
     .gated_clk(response_clk)
   );
@@ -157,7 +160,7 @@ module cfm_apb_regs
   // Limit registers
   cfm_clock_gate u_limit_gate (
     .clk(clk),
-    .enable(limit_write),
+    .enable(limit_write | !rst_n),
     .test_enable(scan_en),
     .gated_clk(limit_clk)
   );
@@ -227,16 +230,16 @@ module cfm_apb_regs
 
   cfm_clock_gate u_send_gate (
     .clk(clk),
-    .enable(send_start),
+    .enable(send_start | !rst_n),
     .test_enable(scan_en),
     .gated_clk(send_clk)
   );
 
   always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_held_limit_x <= LIMIT_X_DEFAULT;
-      cfg_held_limit_y <= LIMIT_Y_DEFAULT;
-      cfg_held_agree <= AGREE_DEFAULT;
+      cfg_held_limit_x <= '0;
+      cfg_held_limit_y <= '0;
+      cfg_held_agree <= '0;
     end else begin
       cfg_held_limit_x <= limit_x;
       cfg_held_limit_y <= limit_y;
@@ -264,7 +267,7 @@ module cfm_apb_regs
 
   cfm_clock_gate u_received_gate (
     .clk(clk),
-    .enable(snap_take),
+    .enable(snap_take | !rst_n),
     .test_enable(scan_en),
     .gated_clk(received_clk)
   );
@@ -294,7 +297,7 @@ module cfm_apb_regs
   // read always belongs to the counters that follow it.
   cfm_clock_gate u_frozen_gate (
     .clk(clk),
-    .enable(frame_read),
+    .enable(frame_read | !rst_n),
     .test_enable(scan_en),
     .gated_clk(frozen_clk)
   );

@@ -73,9 +73,12 @@ module cfm_bist_ctrl (
   logic        expect_delay;
 
   // Start handshake
-  // The acknowledge comes out of reset high, so a request that a core reset meets is dropped
-  // by the TAP instead of running twice.
-  cfm_sync u_start_sync (
+  // The acknowledge and the request synchronizer both come out of reset high, so a request that
+  // a core reset meets is dropped by the TAP instead of running twice.
+  cfm_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) u_start_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(start_request),
@@ -93,9 +96,11 @@ module cfm_bist_ctrl (
   assign start = request_sync & !start_acknowledge & (state == IDLE);
 
   // Engine clock gate
+  // It opens during reset too, so the engine is reset even where a simulation shows no edge on
+  // rst_n.
   cfm_clock_gate u_engine_gate (
     .clk(clk),
-    .enable(start | (state != IDLE)),
+    .enable(start | (state != IDLE) | !rst_n),
     .test_enable(scan_en),
     .gated_clk(engine_clk)
   );

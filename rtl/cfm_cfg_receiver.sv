@@ -45,18 +45,20 @@ module cfm_cfg_receiver
   end
 
   // Held data capture
+  // The gate opens during reset too, so the register is reset even where a simulation shows no
+  // edge on rst_n.
   cfm_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(take),
+    .enable(take | !rst_n),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_limit_x <= LIMIT_X_DEFAULT;
-      cfg_limit_y <= LIMIT_Y_DEFAULT;
-      cfg_agree <= AGREE_DEFAULT;
+      cfg_limit_x <= '0;
+      cfg_limit_y <= '0;
+      cfg_agree <= '0;
     end else begin
       cfg_limit_x <= cfg_held_limit_x;
       cfg_limit_y <= cfg_held_limit_y;

@@ -57,9 +57,11 @@ module cfm_snapshot_sender
   end
 
   // Snapshot register
+  // The gate opens during reset too, so the register is reset even where a simulation shows no
+  // edge on rst_n.
   cfm_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load | !rst_n),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );

@@ -166,7 +166,7 @@ module cfm_tap
   assign start_from_ir = (state == UPDATE_IR) & (ir_shift == IR_BIST_START);
   assign start_from_dr = (state == UPDATE_DR) & (instruction == IR_BIST_START);
   assign start_trigger = !tms & (start_from_ir | start_from_dr);
-  assign start_raise = start_pending & !bist_start_request & !acknowledge_sync;
+  assign start_raise = (start_trigger | start_pending) & !bist_start_request & !acknowledge_sync;
 
   // Test-Logic-Reset leaves the handshake alone, so a BIST already asked for still runs
   always_ff @(posedge tck or negedge rst_n) begin
@@ -174,7 +174,7 @@ module cfm_tap
       start_pending <= 1'b0;
       bist_start_request <= 1'b0;
     end else begin
-      start_pending <= start_trigger | (start_pending & !start_raise);
+      start_pending <= (start_trigger | start_pending) & !start_raise;
       bist_start_request <= start_raise | (bist_start_request & !acknowledge_sync);
     end
   end
