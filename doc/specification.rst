@@ -1,0 +1,694 @@
+=================================
+Census flow matcher specification
+=================================
+
+The census flow matcher (``cfm``) finds, for each salient pixel of a video frame, where the same
+pixel was one frame earlier. The saliency unit sends one pixel per core cycle, identified by its
+24-bit census signature and its position. We hash the signature to one of 512 buckets and write the
+pixel into this frame's table. In the same pass we read that bucket from last frame's table and look
+for the one entry with the same signature near the place that last frame's motion predicts. A unique
+match gives a motion vector, which a temporal filter checks against last frame's vectors in a coarse
+grid before it leaves for the vision DSP.
+
+The block is built in IHP SG13G2 at 117.5 MHz (8.51 ns) with 12 single-port SRAM macros and about
+31,000 standard cells. Its ports, registers and test access port are specified in the interface
+description. The reference model in the repository follows this document bit for bit, and the
+testbench checks the RTL against the cases that the model writes.
+
+A short example shows the idea. In frame 41 a corner of a lane marking with signature 0x3A51C7
+is seen at (812, 604). Its bucket is 0x1C7 ^ 0x128 ^ 0x0E = 0x0E1, so the entry
+0x000A52E32C3A51C7 (tag 41, y 604, x 812, signature) goes into a free way of bucket 0x0E1 of the
+frame's table set. In frame 42 the same signature arrives at (817, 601). The probe reads bucket
+0x0E1 of the other set, finds that entry and no other, and the motion is (5, -3). Cell 140 of last
+frame's grid either is empty or holds a vector within the agreement limit of (5, -3), so the vector
+passes, and the output beat is 0x000ABFF40152CB31 (frame 42, dy -3, dx 5, y 601, x 817).
+
+Function
+========
+
+Hash and cell
+-------------
+
+The bucket is ``sig[8:0] ^ sig[17:9] ^ {3'b0, sig[23:18]}``. The grid cell is
+``{y[10:7], x[10:6]}``, so the grid has 16 rows of 32 cells of 64 by 128 pixels. Both functions are
+in the RTL package and are used by every module that needs them.
+
+Occupancy
+---------
+
+Each bucket of the current set has a 3-bit occupancy counter in flip-flops (512 counters, one array
+for the current set). A beat reads its bucket's count n. When n is below WAYS, the beat writes way n
+and the count becomes n + 1. When n equals WAYS the bucket is full, the entry is dropped and the
+overflow counter counts it, but the beat still probes the previous set. A counter saturates at
+WAYS.
+
+The read, increment, full test and write happen in one cycle (S2), so two beats to the same bucket
+in consecutive cycles see each other without any bypass. The bucket index register is duplicated
+once for each quarter of the array to keep its fanout short.
+
+The array clears at each frame start, in the cycle in which the frame-start beat is in S2. That beat
+sees a count of 0 and writes 1 into its own bucket, and every other counter becomes 0. An earlier
+plan cleared the array under that beat and lost its own count, so the next beat to the bucket wrote
+way 0 again.
+
+Table entries and tags
+----------------------
+
+There are two table sets, A and B, each with one 512x64 macro per way. They alternate by frame under
+a set parity flip-flop. The current set receives the writes of this frame, and the previous set is
+read by the probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - meaning
+   * - [23:0]
+     - sig
+     - census signature
+   * - [34:24]
+     - x
+     - column
+   * - [45:35]
+     - y
+     - row
+   * - [63:46]
+     - tag
+     - number of the frame that wrote the entry, 0 for an empty entry
+
+The frame number is an 18-bit count that skips 0, so 2^18 - 1 is followed by 1. An entry is only
+valid for the probe when its tag equals the previous frame number. Entries that were not rewritten
+(ways above the bucket's occupancy) keep the tag of an older frame and are ignored. Because 2^18 - 1
+is odd, a tag and the set parity come round together only after 2 x (2^18 - 1) frames, which is the
+alias period in the residual risks below.
+
+Probe and window test
+---------------------
+
+The probe reads all WAYS entries of the bucket from the previous set. Way w is a candidate when all
+of these hold:
+
+* its tag equals the previous frame number, and that number is not 0,
+* its signature equals the beat's signature,
+* ``|dx - pdx| <= LIMIT_X`` and ``|dy - pdy| <= LIMIT_Y``, where dx and dy are the beat's position
+  minus the entry's position.
+
+The prediction (pdx, pdy) is last frame's grid vector at the beat's cell, or (0, 0) when that cell
+holds no vector. The differences are taken on exact integers. dx and dy always fit 12-bit two's
+complement because positions are 11 bits.
+
+No candidate counts as a no-match. Two or more count as a conflict and give no vector. Exactly one
+counts as a match and gives the vector (dx, dy) of that way, which then goes to the filter. For
+example, with LIMIT_X = 32 and a prediction of pdx = 7, an entry at dx = 39 is a candidate and one
+at dx = 40 is not.
+
+Grid and filter
+---------------
+
+The grid holds one vector for each of the 512 cells. It is kept in two 512x32 macros that swap
+roles at every frame start. The current grid receives this frame's vectors and the other one is read
+as last frame's grid. A grid word is ``{8'b0, dy[11:0], dx[11:0]}``.
+
+Which cells hold a vector of the last frame is kept in two 512-bit flip-flop arrays, one for each
+grid macro, and the current one is cleared at frame start. We did not put a tag into the macro word.
+Only its 8 spare bits are free, so a tag there would repeat every 256 frames, and a cell that never
+gets a feature (a sky region easily gives such cells) would then take a stale vector as valid.
+
+The filter passes a single match when its cell was empty last frame, or when
+``|dx - gdx| <= AGREE`` and ``|dy - gdy| <= AGREE`` against the cell's grid vector (gdx, gdy). A
+passed vector is written into the current grid at its cell, the last write in a frame wins, and the
+vector leaves on the output stream. A rejected vector is counted and dropped. The probe window is
+wide and the agreement window narrow on purpose, so that ambiguous matches show up as conflicts
+instead of hiding behind the filter.
+
+Frame start
+-----------
+
+The frame-start beat (bit 46 set) first closes the old frame, and is then processed as a beat of
+the new one. The swap happens when the frame-start beat enters S1, which is when no older beat is
+left in S1 to S6 (see the frame-start hold below).
+
+1. The per-frame counters of the ending frame are offered to the snapshot crossing with the frame
+   number and then cleared. Beats before the first frame start after a reset count as frame 0.
+2. The previous frame number takes the current one, and the current one counts up, skipping 0.
+3. The set parity toggles.
+4. The grids swap roles, and the valid array of the new current grid is cleared.
+5. A pending configuration, if one arrived since the last frame start, becomes active.
+6. The occupancy array clears one cycle later, when the frame-start beat is in S2, as described
+   above.
+
+The first frame after a reset has no previous frame (number 0), so it keeps no vectors.
+
+Per-frame counters
+------------------
+
+Six 24-bit counters wrap at 2^24: signatures, overflows, matches, conflicts, no_matches and rejects.
+Every beat counts once in signatures and once in exactly one of matches, conflicts and no_matches.
+Matches include the rejected vectors, so a frame's output vectors are matches minus rejects. The
+counters are offered with the 18-bit frame number at each frame start, as described in the interface
+description, Counter snapshots.
+
+Pipeline
+========
+
+One beat enters per cycle, and nothing stalls once a beat has passed S1. Back pressure works by
+credit, so the datapath has no enables on its critical paths. Edges are counted from the one that
+accepts the beat into S0 (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - loaded at edge
+     - work
+   * - S0
+     - 0
+     - Intake register straight from the pins, loaded every cycle. ``s_axis_tready`` leaves a
+       flip-flop directly. The 65% input budget leaves under 3 ns for this register and its scan
+       multiplexer.
+   * - hold
+     - (none)
+     - Two-entry queue between S0 and S1, used only by a frame-start beat and the beat behind it.
+   * - S1
+     - 1
+     - Hash to the bucket register (one copy per occupancy quarter), cell index and fields. The
+       address of last frame's grid macro and the valid-bit lookup start here.
+   * - S2
+     - 2
+     - Occupancy counter select, increment and full test, a registered one-hot write way or
+       overflow, and the array update in the same cycle. The S2 registers, copied per macro channel as the
+       placement needs, drive the table macros' address, data and enables directly.
+   * - S3
+     - 3
+     - The macros' own input latch. The current set writes one way and the previous set reads every
+       way of the bucket.
+   * - S4
+     - 4
+     - Read data registered right at the macro pins. The macros' clock-to-output is 6.5 ns at the
+       slow corner, so no logic sits before this register. It is shared with the BIST comparator.
+   * - S5
+     - 5
+     - Per-way compare of tag, signature and window, with dx and dy.
+   * - S6
+     - 6
+     - Exactly-one selection, conflict and no-match, and the temporal filter. The grid write and
+       the valid-bit set are driven from S6 registers.
+   * - S7
+     - 7
+     - Output FIFO. ``m_axis_tvalid`` comes from the FIFO's output register, which an empty FIFO
+       loads directly.
+
+Counting edge by edge, the beat is in S0 after edge 0, in S1 after edge 1, and so on, and its vector
+is in the output register after edge 7. The latency without contention is therefore 7 core cycles,
+within the limit of 8. The count rests on the plan's stages. We will recheck it against the RTL's
+stages once the RTL lands, and the workload run measures it (figure latency_cycles).
+
+Frame-start hold
+----------------
+
+The first beat of a new frame reads last frame's grid and valid bit at S1, but the last beats of
+the old frame write that grid only at S6. The plan first put those late writes into a small tail
+buffer beside each grid macro and had the read look there first. That cannot work, because when
+the new beat reads at S1 the old beats' vectors have not been computed yet. No buffer can hold data
+that does not exist, so the frame-start beat has to wait.
+
+The frame-start beat therefore waits in a two-entry hold queue between S0 and S1 until no older
+beat is left in S1 to S6, so every older grid write and valid-bit update is done. S0 is still
+loaded every cycle, and no beat waits in S0. The registered ready may already have let in the beat
+behind the frame-start beat, and that beat waits in the queue's second entry. ``s_axis_tready`` drops
+for the hold. The last older beat needs at most five more edges to leave S6, and the registered
+ready adds one, so the stall is at most 6 cycles per frame start. With 2,048 signatures a frame this
+gives at least 2,048 accepted signatures in 2,054 cycles, or 997 per 1,000 cycles, against a limit
+of 995. A frame-start beat with no older beat in flight never waits.
+
+Because the swap happens only when the frame-start beat enters S1 with no older beat in S1 to S6,
+no stage needs its own copy of the frame number, parity, grid roles or configuration beyond what it
+already carries.
+
+Credit and back pressure
+------------------------
+
+The output FIFO has 16 entries in flip-flops. ``s_axis_tready`` is registered, so the credit test
+that sets it must count the beat that can be accepted in the cycle in which ready is computed.
+Ready rises only when the FIFO's free entries exceed the beats in flight (S0, the hold queue and S1
+to S6) plus one. With ``m_axis_tready`` held low, exactly 16 vectors wait and none is lost. An
+earlier version compared the free entries with the beats in flight alone, which let a 17th vector
+into the FIFO.
+
+Initialization sweep
+--------------------
+
+After every core reset and every BIST run, a sweep writes 0 to every word of all 12 macros through
+their functional ports, one address per cycle (512 cycles). All table entries then have tag 0 and
+all grid words are 0. ``s_axis_tready`` stays low until the sweep ends, and core_ready (STATUS bit 0
+over APB) rises after it.
+
+Configuration
+-------------
+
+LIMIT_X, LIMIT_Y and AGREE are 11-bit values with defaults of 32, 32 and 8. The core holds an
+active set and a pending set. A value that arrives from the APB side goes to the pending set and
+becomes active at the next frame start, so a frame never sees its limits change. A core reset
+returns the active set to the defaults and drops the pending one.
+
+Clocks, resets and crossings
+============================
+
+The block has three clocks, asynchronous to one another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - clock
+     - functional
+     - scan modes
+     - drives
+   * - ``core_clk``
+     - 8.51 ns
+     - 40 ns
+     - pipeline, tables and grid, occupancy, counters, sweep, BIST controller, core ends of the
+       crossings
+   * - ``apb_pclk``
+     - 20 ns
+     - 40 ns
+     - APB registers and the APB ends of the crossings
+   * - ``tap_tck``
+     - 40 ns
+     - 40 ns
+     - TAP controller, instruction and data registers, TDO
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
+
+Each of the three resets (``core_rst_n``, ``apb_presetn`` and ``por_n``) is asserted asynchronously
+and released through its own ``cfm_reset_sync`` in its own domain. In ``scan_mode`` the synchronizers
+are bypassed and the resets come straight from the pins. ``core_rst_n`` resets the core and the core
+side of the BIST logic. ``por_n`` resets the TAP, because IEEE 1149.1 does not allow a system reset
+to initialize the TAP controller. What each reset does alone is specified in the interface
+description, Resets.
+
+Every crossing uses ``cfm_sync`` (two flip-flops). A multi-bit value crosses only as held data,
+qualified by a synchronized request or status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - crossing
+     - direction
+     - method
+   * - configuration
+     - APB to core
+     - 33 bits of held data with a four-phase request and acknowledge
+   * - core_ready
+     - core to APB
+     - single level through ``cfm_sync``
+   * - counter snapshot
+     - core to APB
+     - 162 bits of held data with a four-phase request and acknowledge
+   * - BIST start
+     - TCK to core
+     - four-phase request and acknowledge, the core's acknowledge reset to 1
+   * - BIST status
+     - core to TCK
+     - done, running and 12 fail bits through ``cfm_sync``. The fail bits change only while
+       running is 1, so they are stable when done is read.
+
+A toggle crossing was rejected for both register crossings. When one side alone is reset, a toggle
+leaves the two sides with opposite parity, so later writes are lost or applied twice. With the
+four-phase handshake each side returns to idle from its own reset and completes a handshake that
+the other side left. The sides that wait for an acknowledge reset their acknowledge synchronizer to
+1, so they first see an acknowledge left from before the reset fall.
+
+Modes
+=====
+
+Timing is closed in four modes. Each mode fixes pins by case analysis as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - mode
+     - clocks
+     - case analysis
+     - what it covers
+   * - func
+     - 8.51, 20 and 40 ns
+     - ``scan_mode`` 0, ``scan_en`` 0, every macro's ``A_BIST_MEN`` 0
+     - traffic at full speed with the BIST port of every macro idle, the reset synchronizers in
+       use and the TDO flip-flop on inverted ``tap_tck``
+   * - bist
+     - 8.51, 20 and 40 ns
+     - ``scan_mode`` 0, ``scan_en`` 0
+     - the march through the macros' BIST ports at core speed, then the sweep
+   * - shift
+     - all 40 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - scan shift with every clock gate open, the resets straight from the pins and the TDO
+       flip-flop on the true ``tap_tck``
+   * - capture
+     - all 40 ns
+     - ``scan_mode`` 1, ``scan_en`` 0
+     - one functional cycle between shifts, with clock gates on their functional enables
+
+The port budgets of the interface description hold in every mode.
+
+Scan
+====
+
+Every flip-flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched into 8 chains
+after global placement, ordered by placement. The 8 chains are the chip's tester channels for this
+block, and their lengths must be within 2% of each other. We cut one sequence into 8 equal parts, so
+with about 6,500 flip-flops (about 810 a chain) the chains differ by a cell or two, well inside the
+16 cells that 2% allows.
+
+A chain holds one segment per clock domain. Where a chain crosses from one domain to another, a
+lockup latch (``sg13g2_dllrq_1``, reset tied high) is placed between the segments. No chain or
+segment ends on the first stage of a synchronizer, since that stage would then feed a latch or a
+port beside its second stage.
+
+The TDO flip-flop changes on the falling edge of ``tap_tck`` in functional use. In ``scan_mode`` a
+clock multiplexer (``cfm_clock_mux`` choosing between ``cfm_clock_inv`` of ``tap_tck`` and
+``tap_tck``, select ``scan_mode``) gives it the true clock. It is then an ordinary rising-edge scan
+cell, and the lockup latch in front of its segment gives half a period of margin. Without the
+multiplexer it would sample on the falling edge while that lockup latch is transparent, so a bit
+could pass both in one shift. It is placed first in its TCK segment, so no chain is a bit short.
+
+The scan ports are declared in the RTL with ``scan_out`` tied low. The stitching connects them, and
+the chain description that the flow writes after stitching lists every chain with its cells and
+length.
+
+Clock gating
+============
+
+Clock gates are ``cfm_clock_gate`` cells (``sg13g2_slgcp_1``) with their test enable on ``scan_en``,
+so every gate is open during shift. At least these are gated:
+
+* the occupancy array, with one gate for each group of 8 buckets (64 gates),
+* the grid valid arrays,
+* the pipeline data registers,
+* the output FIFO,
+* the BIST engine,
+* the APB register file and the held data of the crossings.
+
+The occupancy array is the largest group (1,536 flip-flops). At frame start every gate of the
+array opens for the clear.
+
+Memory BIST
+===========
+
+The BIST runs March C- on all 12 macros at once through their BIST ports, one operation a cycle
+over 512 words. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0),
+which is 10N = 5,120 operations. The data is all zeros or all ones, and the 512x32 macros use the
+low 32 bits of the pattern.
+
+A run goes through these steps:
+
+1. A start request arrives from the TAP, and ``s_axis_tready`` drops.
+2. The controller waits until S0 to S6, the hold queue and the FIFO's input stage are empty. The
+   FIFO keeps draining.
+3. One idle cycle with every macro disabled, then ``A_BIST_EN`` = 1, then one more idle cycle, as the
+   macro datasheet requires around a change of ``A_BIST_EN``.
+4. The march (5,120 cycles).
+5. One idle cycle, ``A_BIST_EN`` = 0, one idle cycle.
+6. The initialization sweep (512 cycles), after which done is set.
+
+A run takes about 5,700 core cycles, well under the limit of 50,000. The workload of the macros
+during the march is the heaviest load of the block, and the power of this run sets the IR drop
+budget below.
+
+A comparator at each macro compares that macro's S4 read-data register with the expected pattern
+and sets a sticky fail bit. The controller aligns compare and expect to the cycle in which the S4
+register holds the read data. The macro latches the read at edge E, the S4 register loads at E + 1,
+and compare and expect are valid in the cycle after E + 1. Fail bits clear when a BIST starts, and a
+core reset clears done, running and fail. The fail bits are numbered by macro (table set A way w is
+macro w, set B way w is macro WAYS + w, the grid macros are 2 WAYS and 2 WAYS + 1).
+
+The BIST leaves the frame number, parity, counters and configuration alone. The sweep clears the
+tables and grid, and the valid arrays and occupancy are cleared too, so the frame after a BIST keeps
+no vectors.
+
+Test access port
+================
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the instructions BYPASS,
+BIST_START and BIST_STATUS. It has no TRST pin and is reset by ``por_n`` and by Test-Logic-Reset.
+BIST_START raises a four-phase start request to the core when the controller enters Run-Test/Idle.
+BIST_STATUS captures done, running and the fail bits. The codes, register lengths and bit meanings
+are given in the interface description, Test access port. The chip's boundary scan is outside this
+block.
+
+Floorplan
+=========
+
+Data flows from west to east. The feature input and ``core_clk`` enter on the west edge, the vectors
+leave on the east edge, and the APB, TAP and scan pins are on the south edge.
+
+Die and core
+------------
+
+The die is a 3:2 rectangle at 52% utilization, where utilization is the standard-cell and macro
+area over the core area, as the floorplan tool counts it. The outline is fixed at RTL freeze from
+the placed cell area. Until then we use a die of 2,598.72 by 1,732.48 um (about 2.6 by 1.73 mm).
+The core margin is 10.08 um, which puts the core on both the 0.48 um site pitch and the 0.42 um
+track pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - die
+     - 2,598.72 x 1,732.48 um = 4,502,000 um2
+   * - core (10.08 um margin)
+     - 2,578.56 x 1,712.32 um = 4,415,300 um2
+   * - 52% of the core
+     - 2,296,000 um2
+   * - macros (10 x 150,102 + 2 x 79,720)
+     - 1,660,460 um2
+   * - left for standard cells
+     - 635,500 um2
+
+Macro block
+-----------
+
+The macros stand in two columns of six rows in the middle of the die. A 512x64 macro is 784.48 by
+191.34 um and a 512x32 macro is 416.64 by 191.34 um. Each way's set A and set B macros face each
+other across a horizontal channel. A is above in R0 with its pins down, B is below in MX with its
+pins up, so the set select, the read-data registers and the way compare sit between the two pin
+rows. From the top, the three channels hold ways 0 and 1, ways 2 and 3, and way 4 beside the grid
+pair (grid 0 in R0 above, grid 1 in MX below, in the east column of the block).
+
+Rows 2 and 3 and rows 4 and 5 (counted from the top) stand back to back with no halo between them.
+The six rows take 6 x 191.34 = 1,148 um of the height, so each channel is
+(core height - 1,148 um) / 3 = (1,712.32 - 1,148.04) / 3 = 188 um. The channel must never be less
+than 100 um, so the core height must stay above 1,448 um. The core margin and the macro halo are
+about 10 um. The platform's defaults are 17.5 and 40 um, and a 40 um halo on both sides would take
+80 um of every 188 um channel. A
+vertical gap of 60 um between the two macro columns, not narrowed by any halo, carries the BIST bus,
+the scan chains and the wiring from channel to channel.
+
+Columns
+-------
+
+The widths add up across the core as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - width (um)
+   * - west column
+     - 440
+   * - halo
+     - 10
+   * - west macro column
+     - 784.48
+   * - gap
+     - 60
+   * - east macro column
+     - 784.48
+   * - halo
+     - 10
+   * - east column, at least
+     - 460
+   * - sum
+     - 2,548.96
+
+The core is 2,578.56 um wide, so the east column takes the remaining 30 um and is about 490 um wide.
+
+The west column holds the intake at mid-height by the ``s_axis`` pins and the ``core_clk`` pin, the
+hash and the occupancy array beside it, and at its south end the APB registers, the TAP, the BIST
+controller and the sweep. The east column holds the grid valid arrays next to the grid macros, the
+exactly-one selection and the filter, and the output FIFO at mid-height by the ``m_axis`` pins.
+Only the match result of each way, about 26 bits, crosses the macro block, and the write bus and
+probe key enter each channel from the west column.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge. The ``s_axis_tready`` flip-flop and the intake register take
+an early branch with at most 1.5 ns of insertion delay, because ready must leave the block within
+2.98 ns of the edge at the clock pin, insertion included. The west port budgets therefore count from
+the clock pin, and the east and south budgets from the mean clock arrival at the port registers.
+
+Power grid
+==========
+
+The block's grid has three levels.
+
+* Metal1 rails along the cell rows.
+* Metal5 horizontal straps over the cells, at a pitch of ten cell rows, each centred on a rail of
+  its own net so that it also feeds the rails below it. Metal5 straps also run across every macro,
+  where the SRAM supplies come up on Metal4. A macro's VDD comes up only in a band at its pin edge,
+  so the straps over each macro are placed so that one VDD strap lies on that band in both
+  orientations.
+* TopMetal1 vertical straps over the whole block. These are the block's supply pins.
+
+Nothing of the block is on TopMetal2, which carries the chip's grid. The chip feeds each rail at
+five taps on TopMetal1, at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4) of the
+die. The VSS taps lie one strap pitch east of the VDD taps.
+
+IR drop budget
+--------------
+
+The requirement is a static drop of 2% per rail at 1.25 times the power of BIST on all macros at
+once, which is the heaviest load. Static drop is proportional to the current, so this is 1.6% at
+BIST power itself, or 19 mV of 1.2 V. The sign-off run measures the drop with the activity of the
+BIST run between its start and end.
+
+The SRAM Liberty models give about 69 pJ per read and 80 pJ per write of a 512x64 macro and about
+36 and 42 pJ for a 512x32 macro at the typical corner. With all 12 macros busy every cycle at
+117.5 MHz the macros draw roughly 100 mW, plus the logic. These figures rest on the SRAM Liberty
+models and are estimates. The design review, notes, estimated a drop of 7 to 14 mV against the
+19 mV allowed. No IR run has been made yet, so the real figure is still open.
+
+Area plan
+=========
+
+The cell estimate counts the flip-flops, which all become scan flip-flops of 68.95 um2, and puts
+the rest at the size of a typical small gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - cells
+     - area (um2)
+   * - flip-flops (occupancy 1,536, valid arrays 1,024, FIFO 1,024, read registers 704,
+       pipeline, counters, crossings, APB, TAP and BIST)
+     - about 6,500
+     - 448,000
+   * - other logic at about 9 um2 a cell
+     - about 24,000
+     - 216,000
+   * - hold buffers on the macro inputs (about 1 ns hold at the fast corner)
+     - 500 to 900
+     - 8,000 to 15,000
+   * - clock gates and lockup latches
+     - about 110
+     - 3,500
+   * - total
+     - about 31,000
+     - 676,000 to 683,000
+
+This is about 7% more than the 635,500 um2 that the present die leaves for cells. On this estimate
+the die at 52% grows to about 2.62 by 1.75 mm, and the channels to about 195 um. We keep 2.6 by
+1.73 mm until synthesis gives the real cell area, and then fix the outline. Each way more or less
+(WAYS of 4 or 6) changes the macro area by 300,204 um2 and the core area by about 13%.
+
+Verification
+============
+
+The reference model is a plain Python model of the function above, one beat at a time, with WAYS
+as a parameter. It has a small self-test of hand-computed cases. A generator built on it writes the
+cases below, seeded so that they regenerate byte for byte. It also checks, while it builds them,
+that every planned hazard gives the intended outcome (for example that the window edge at
+LIMIT_X + 1 gives a no-match).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 70
+
+   * - case
+     - beats
+     - vectors
+     - what it holds
+   * - workload
+     - 8,192
+     - 4,229
+     - four frames of 2,048 signatures with camera motion, a moving object, new and vanishing
+       features, repeated textures (conflicts), crowded buckets (overflows), outliers that the
+       filter rejects, and random reserved bits in some beats
+   * - hazards
+     - 117
+     - 27
+     - window edges at LIMIT and LIMIT + 1 on both axes and signs around a nonzero prediction,
+       agreement at AGREE and AGREE + 1, one bucket filled back to back past WAYS, conflicts and
+       single matches among repeated signatures, stale tags, a frame-start beat and the next beat
+       into a bucket that was full, and frame-start beats whose grid word or valid bit was written
+       by the previous frame's last beat
+   * - frames
+     - 32
+     - 20
+     - frames of 1 to 4 signatures with frame starts back to back
+   * - config
+     - 117
+     - 25
+     - five different configurations over six frames, with window and agreement edges planned for
+       each
+   * - resets
+     - 19
+     - 10
+     - traffic from the reset state, beginning mid-frame (frame 0 is not empty)
+   * - bist
+     - 25
+     - 12
+     - a BIST before the third frame-start beat (beat 12), so that frame 3 keeps no vectors and
+       frame 4 matches again
+
+In the bist case the testbench stops the input before beat 12 (counting from 0), runs one BIST
+through the TAP, and sends the rest after done. The expected stream does not depend on timing as
+long as each configuration is in the pending register before the frame start where it is meant to
+apply.
+
+Over its closed frames (0 to 3, since no frame start follows frame 4), the workload's counters add
+up to 6,144 signatures, 697 overflows, 2,926 matches, 129 conflicts, 3,089 no-matches and 112
+rejects. About 11% of the entries overflow with five ways. The model gives about 20% with four ways
+and about 6% with six on the same workload.
+
+The testbench runs are workload, bist, bist_fault (a fault-injecting model of grid macro 1, which
+must give fail bit 11 alone), backpressure, frames, hazards, config, apb, tap and resets.
+
+Residual risks
+==============
+
+* An entry left unwritten for 2 x (2^18 - 1) = 524,286 frames (about 2.4 hours at 60 frames per
+  second) carries a tag that can equal a later previous-frame number in the same set, and can then
+  match. The sweep clears all entries only after a reset or a BIST.
+* The occupancy stage reads, increments, tests and writes a 512-entry array in one cycle, and clears
+  it at frame start. The design review estimated about 6 ns of the 8.51 ns period, and the compare
+  stage about 7.5 ns. Neither has been timed yet.
+* The 65% west budgets leave under 3 ns for the intake register with its scan multiplexer, and for
+  ready to leave its flip-flop with the clock insertion included. This rests on the early clock
+  branch.
+* The macros' hold time of about 1 ns at the fast corner needs 500 to 900 hold buffers on their
+  inputs in the channels, which compete with the channel logic for space.
+* The macro strips block Metal1 to Metal4, their channels are never capped, and the all-way read
+  buses, the BIST buses and the chains all cross them. Routing congestion in the channels is not
+  known until the first placement.
+* Frames shorter than about 30 core cycles can lose their counter snapshot, which the FRAME register
+  shows. A frame of one signature also costs up to 6 stall cycles, so a stream of very short frames
+  runs at a fraction of the full rate.
+* About 11% of the entries overflow at 2,048 signatures a frame with five ways, on random
+  signatures. Real census signatures cluster more, and the hash has not been tried on them.
+* The cell and power figures rest on estimates and on the SRAM Liberty models. The TDO setup margin
+  at the chip's rising edge and the IR drop are not known until the layout has been routed and
+  timed.
