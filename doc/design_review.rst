@@ -1,0 +1,125 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had only the requirements and the
+plan and who worked concrete cases through it. Rows 1 to 11 are the findings of that review. Rows 12
+to 14 come from a second review of the plan, made when the frame-start handling, the TDO cell and
+the TAP reset changed the architecture. The last column names the testbench run that must show the
+fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
+RTL and on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With the frame-start beat held in S0, the registered ``s_axis_tready`` could not drop in
+       time, so the beat behind it was accepted while S0 was full.
+     - high
+     - No beat waits in S0, which is loaded every cycle. Ready drops only for credit, reset, sweep,
+       BIST and the frame-start hold, and the hold queue has a second entry for the beat that the
+       registered ready lets in.
+     - ``+test=frames``, ``+test=backpressure``
+   * - 2
+     - With ``m_axis_tready`` low, a registered ready that compares free FIFO entries with the beats
+       in flight lets a 17th vector into the 16-entry FIFO.
+     - high
+     - Ready rises only when the free entries exceed the beats in flight plus one, counting the beat
+       that can be accepted in the cycle in which ready is computed.
+     - ``+test=backpressure``
+   * - 3
+     - A row register in front of the macros' input latch made the latency 8 or 9 cycles.
+     - high
+     - The S2 registers drive the macro inputs directly, the macro latch is S3, and an empty FIFO
+       loads its output register directly. The latency is 7.
+     - ``+test=workload`` (latency_cycles at most 8)
+   * - 4
+     - Holding the frame-start beat until the old frame's grid writes finish cost up to 5 cycles a
+       frame, so the rate fell below one signature per cycle.
+     - high
+     - First answered with a grid tail buffer, which row 12 showed to be wrong. The frame-start
+       hold now costs at most 6 cycles a frame, which still gives at least 997 signatures per
+       1,000 cycles against the limit of 995.
+     - ``+test=workload`` (signatures_per_kcycle)
+   * - 5
+     - Clearing the occupancy array as the frame-start beat passes S2 dropped that beat's own count,
+       so the next beat to its bucket overwrote way 0.
+     - high
+     - On the clearing edge the frame-start beat's bucket becomes 1 and every other counter 0. A
+       counter saturates at WAYS, and an overflowing beat still probes.
+     - ``+test=hazards``
+   * - 6
+     - A toggle crossing for the configuration ends with the two sides at opposite parity when one
+       side alone is reset, so later writes are ignored or applied twice.
+     - high
+     - Four-phase request and acknowledge. The APB side sends again after its own reset and when
+       core_ready rises, and the core resets to the defaults and applies a pending value at frame
+       start.
+     - ``+test=resets``, ``+test=config``
+   * - 7
+     - With frames shorter than the snapshot crossing, a new snapshot overwrote one still in
+       transfer, and software read counters of two frames.
+     - medium
+     - The core loads no new snapshot until the last one is acknowledged, and a skipped frame shows
+       in FRAME. A read of FRAME freezes the counter registers until the next read of it.
+     - ``+test=frames``, ``+test=apb``
+   * - 8
+     - TDO launched on the falling edge of TCK cannot meet a 50% output budget counted from the
+       rising edge.
+     - medium
+     - The output delay is referenced to the falling edge, with the reason written in the
+       constraints. The TDO flip-flop is a scan cell placed first in its TCK segment.
+     - ``+test=tap`` for the function. The timing is not yet covered (sign-off timing on the routed
+       design).
+   * - 9
+     - A combinational ``apb_pready`` completed a transfer while the APB logic was still in reset.
+     - medium
+     - ``apb_pready`` is registered from ``psel & !(penable & pready)`` and the released reset, so an
+       access that meets the reset waits.
+     - ``+test=apb``, ``+test=resets``
+   * - 10
+     - ``s_axis_tready`` must leave the block within 2.98 ns of the edge at the clock pin, insertion
+       included, which a balanced tree on this die cannot give.
+     - high
+     - ``core_clk`` enters on the west edge beside ``s_axis``, and the ready flip-flop and the intake
+       register take an early branch with at most 1.5 ns of insertion. The west budgets count from
+       the clock pin.
+     - Not yet covered (routed timing of ``s_axis_tready`` at the slow corner in every mode).
+   * - 11
+     - Six macro rows (1,148 um) and three 185 um channels leave 30 um of a 1.73 mm die, less than
+       the platform's core margin and macro halo.
+     - high
+     - Each channel is (core height - 1,148 um) / 3, at least 100 um. The core margin and the halo
+       are about 10 um, with no halo between abutted rows, and the 60 um column gap is kept.
+     - Not yet covered (the floorplan check in CI and a legal macro placement).
+   * - 12
+     - The first beat of frame N + 1 reads last frame's grid and valid bit at S1, while the last
+       beats of frame N write them only at S6. A tail buffer of late writes cannot help, because
+       those vectors have not been computed when the new beat reads.
+     - high
+     - The tail buffer is gone. A frame-start beat waits in a two-entry hold queue between S0 and
+       S1 until no older beat is left in S1 to S6, and the frame swap happens as it enters S1.
+     - ``+test=hazards`` (frame-start beats whose grid word and valid bit were written by the
+       previous frame's last beat), ``+test=workload``
+   * - 13
+     - In scan shift, the TDO flip-flop on inverted TCK samples on the falling edge while the
+       lockup latch in front of it is transparent, so a bit can pass both in one shift.
+     - high
+     - In ``scan_mode`` a clock multiplexer gives the TDO flip-flop the uninverted TCK, so it is an
+       ordinary rising-edge scan cell and the lockup latch gives half a period of margin.
+     - Not yet covered (the scan shift simulation through every chain after stitching).
+   * - 14
+     - ``core_rst_n`` also reset the TAP controller. IEEE 1149.1 forbids a system reset from
+       initializing the TAP, and a core reset would lose a selected instruction and a BIST status
+       read in progress.
+     - medium
+     - A new input ``por_n``, asserted by the chip only at power-up, resets the TAP, and
+       Test-Logic-Reset still works. ``core_rst_n`` resets only the core side of the BIST logic,
+       and a start request that a core reset meets is dropped rather than run twice.
+     - ``+test=tap``, ``+test=resets``
