@@ -655,7 +655,8 @@ LIMIT_X + 1 gives a no-match).
        frame 4 matches again
 
 In the bist case the testbench stops the input before beat 12 (counting from 0), runs one BIST
-through the TAP, and sends the rest after done. The expected stream does not depend on timing as
+through the TAP, and sends the rest after done. The generator writes that beat number into a fifth
+file of the case (bist.hex), one number a line for each BIST. The expected stream does not depend on timing as
 long as each configuration is in the pending register before the frame start where it is meant to
 apply.
 

@@ -120,6 +120,10 @@ class Case:
         sizes = (len(self.beats), len(model.frame_configs), len(model.outputs), len(model.snapshots))
         put("sizes.hex", [" ".join(f"{value:08x}" for value in sizes)])
 
+        # Beats before which the testbench runs a BIST
+        if self.bist_before:
+            put("bist.hex", [f"{index:08x}" for index in self.bist_before])
+
     def summary(self):
         totals = [sum(line[index] for line in self.model.snapshots) for index in range(1, 7)]
         text = (f"{self.name:9s} beats {len(self.beats):5d}  frames {len(self.model.frame_configs):3d}  "
