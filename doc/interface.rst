@@ -17,7 +17,8 @@ Ports
 Budgets are the share of the clock period that the logic outside the block takes, so the block
 keeps the rest. The west budgets count from the edge at the ``core_clk`` pin, because the intake
 register and the ``s_axis_tready`` flip-flop sit on an early clock branch. The east and south
-budgets count from the mean clock arrival at the port registers. Every port is driven as by a
+budgets count from the mean clock arrival at the port registers. The scan pins are timed against
+``core_clk``, which clocks most of every chain. Every port is driven as by a
 ``sg13g2_buf_4`` and loaded with 20 fF. The budgets hold in every mode, and in the scan modes all
 three clocks run at 40 ns.
 
@@ -150,19 +151,19 @@ three clocks run at 40 ns.
      - 1
      - in
      - south
-     - scan clock
+     - ``core_clk``
      - input delay 50% (20 ns in the scan modes), held at 0 in functional use
    * - ``scan_in``
      - 8
      - in
      - south
-     - scan clock
+     - ``core_clk``
      - input delay 50% (20 ns)
    * - ``scan_out``
      - 8
      - out
      - south
-     - scan clock
+     - ``core_clk``
      - output delay 50% (20 ns), low in the RTL until the chains are stitched in the layout
 
 TDO valid window
