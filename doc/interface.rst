@@ -158,13 +158,14 @@ three clocks run at 40 ns.
      - in
      - south
      - ``core_clk``
-     - input delay 50% (20 ns)
+     - input delay 50% (20 ns in the scan modes)
    * - ``scan_out``
      - 8
      - out
      - south
      - ``core_clk``
-     - output delay 50% (20 ns), low in the RTL until the chains are stitched in the layout
+     - output delay 50% (20 ns in the scan modes), low in the RTL until the chains are stitched in
+       the layout
 
 TDO valid window
 ----------------
