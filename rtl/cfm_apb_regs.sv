@@ -152,7 +152,7 @@ module cfm_apb_regs
       prdata <= '0;
       pslverr <= 1'b0;
     end else begin
-      prdata <= (pwrite | error) ? '0 : read_value;
+      prdata <= pwrite ? '0 : read_value;
       pslverr <= error;
     end
   end
