@@ -5,6 +5,7 @@ package cfm_pkg;
   parameter int BUCKETS = 512;
   parameter int BUCKET_BITS = 9;
   parameter int MACROS = 2 * WAYS + 2;
+  parameter int OCCUPANCY_BITS = $clog2(WAYS + 1);
 
   // Beat fields
   parameter int SIG_BITS = 24;
@@ -16,6 +17,11 @@ package cfm_pkg;
 
   // Grid of 16 rows by 32 cells
   parameter int CELL_BITS = 9;
+  parameter int CELLS = 512;
+
+  // Macro words
+  parameter int ENTRY_BITS = 64;
+  parameter int GRID_WORD_BITS = 32;
 
   // Output FIFO
   parameter int FIFO_DEPTH = 16;
