@@ -51,6 +51,8 @@ module cfm_core
   input  logic        bist_finished
 );
 
+  localparam int BOUND_BITS = POS_BITS + 3;
+
   // Intake and S1
   logic                   next_valid;
   logic                   next_frame_start;
@@ -92,8 +94,16 @@ module cfm_core
   logic [SIG_BITS-1:0]    s4_sig;
   logic [POS_BITS-1:0]    s4_x;
   logic [POS_BITS-1:0]    s4_y;
-  logic [POS_BITS+1:0]    s4_x_predicted;
-  logic [POS_BITS+1:0]    s4_y_predicted;
+  logic [BOUND_BITS-1:0]  motion_x;
+  logic [BOUND_BITS-1:0]  motion_y;
+  logic [BOUND_BITS-1:0]  s4_window_low_x;
+  logic [BOUND_BITS-1:0]  s4_window_high_x;
+  logic [BOUND_BITS-1:0]  s4_window_low_y;
+  logic [BOUND_BITS-1:0]  s4_window_high_y;
+  logic [BOUND_BITS-1:0]  s4_agree_low_x;
+  logic [BOUND_BITS-1:0]  s4_agree_high_x;
+  logic [BOUND_BITS-1:0]  s4_agree_low_y;
+  logic [BOUND_BITS-1:0]  s4_agree_high_y;
   logic                   s4_grid_valid;
   logic                   s4_overflow;
   logic                   s4_clk;
@@ -254,7 +264,9 @@ module cfm_core
     s3_overflow <= s2_overflow;
   end
 
-  // S4 probe key, with the predicted motion taken off the position
+  // S4 probe key
+  // The window and agreement tests become bounds on the stored position, which S5 only compares.
+  // The grid vector arrives late in the cycle, so it is taken off last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
@@ -262,6 +274,9 @@ module cfm_core
       s4_valid <= s3_valid;
     end
   end
+
+  assign motion_x = BOUND_BITS'($signed(predicted_dx));
+  assign motion_y = BOUND_BITS'($signed(predicted_dy));
 
   cfm_clock_gate u_s4_gate (
     .clk(clk),
@@ -274,8 +289,14 @@ module cfm_core
     s4_sig <= s3_sig;
     s4_x <= s3_x;
     s4_y <= s3_y;
-    s4_x_predicted <= (POS_BITS+2)'(s3_x) - {predicted_dx[VEC_BITS-1], predicted_dx};
-    s4_y_predicted <= (POS_BITS+2)'(s3_y) - {predicted_dy[VEC_BITS-1], predicted_dy};
+    s4_window_low_x <= (BOUND_BITS'(s3_x) - BOUND_BITS'(limit_x)) - motion_x;
+    s4_window_high_x <= (BOUND_BITS'(s3_x) + BOUND_BITS'(limit_x)) - motion_x;
+    s4_window_low_y <= (BOUND_BITS'(s3_y) - BOUND_BITS'(limit_y)) - motion_y;
+    s4_window_high_y <= (BOUND_BITS'(s3_y) + BOUND_BITS'(limit_y)) - motion_y;
+    s4_agree_low_x <= (BOUND_BITS'(s3_x) - BOUND_BITS'(agree)) - motion_x;
+    s4_agree_high_x <= (BOUND_BITS'(s3_x) + BOUND_BITS'(agree)) - motion_x;
+    s4_agree_low_y <= (BOUND_BITS'(s3_y) - BOUND_BITS'(agree)) - motion_y;
+    s4_agree_high_y <= (BOUND_BITS'(s3_y) + BOUND_BITS'(agree)) - motion_y;
     s4_grid_valid <= s3_grid_valid;
     s4_overflow <= s3_overflow;
   end
@@ -326,11 +347,14 @@ module cfm_core
       .sig(s4_sig),
       .x(s4_x),
       .y(s4_y),
-      .x_predicted(s4_x_predicted),
-      .y_predicted(s4_y_predicted),
-      .limit_x(limit_x),
-      .limit_y(limit_y),
-      .agree(agree),
+      .window_low_x(s4_window_low_x),
+      .window_high_x(s4_window_high_x),
+      .window_low_y(s4_window_low_y),
+      .window_high_y(s4_window_high_y),
+      .agree_low_x(s4_agree_low_x),
+      .agree_high_x(s4_agree_high_x),
+      .agree_low_y(s4_agree_low_y),
+      .agree_high_y(s4_agree_high_y),
       .candidate(candidate[w]),
       .agreeing(agreeing[w]),
       .dx(way_dx[w]),

@@ -31,11 +31,14 @@ module cfm_table_way
   input  logic [SIG_BITS-1:0]    sig,
   input  logic [POS_BITS-1:0]    x,
   input  logic [POS_BITS-1:0]    y,
-  input  logic [POS_BITS+1:0]    x_predicted,
-  input  logic [POS_BITS+1:0]    y_predicted,
-  input  logic [LIMIT_BITS-1:0]  limit_x,
-  input  logic [LIMIT_BITS-1:0]  limit_y,
-  input  logic [LIMIT_BITS-1:0]  agree,
+  input  logic [POS_BITS+2:0]    window_low_x,
+  input  logic [POS_BITS+2:0]    window_high_x,
+  input  logic [POS_BITS+2:0]    window_low_y,
+  input  logic [POS_BITS+2:0]    window_high_y,
+  input  logic [POS_BITS+2:0]    agree_low_x,
+  input  logic [POS_BITS+2:0]    agree_high_x,
+  input  logic [POS_BITS+2:0]    agree_low_y,
+  input  logic [POS_BITS+2:0]    agree_high_y,
 
   // S5 result
   output logic                   candidate,
@@ -56,7 +59,7 @@ module cfm_table_way
   output logic [1:0]             bist_fail
 );
 
-  localparam int OFFSET_BITS = POS_BITS + 2;
+  localparam int BOUND_BITS = POS_BITS + 3;
 
   logic [ENTRY_BITS-1:0]  dout_a;
   logic [ENTRY_BITS-1:0]  dout_b;
@@ -71,10 +74,8 @@ module cfm_table_way
   logic [POS_BITS-1:0]    stored_y;
   logic [POS_BITS-1:0]    stored_x;
   logic [SIG_BITS-1:0]    stored_sig;
-  logic [OFFSET_BITS-1:0] offset_x;
-  logic [OFFSET_BITS-1:0] offset_y;
-  logic [OFFSET_BITS-1:0] distance_x;
-  logic [OFFSET_BITS-1:0] distance_y;
+  logic [BOUND_BITS-1:0]  position_x;
+  logic [BOUND_BITS-1:0]  position_y;
   logic                   in_window;
   logic                   close;
   logic                   same;
@@ -142,15 +143,15 @@ module cfm_table_way
   assign stored_x = stored[SIG_BITS +: POS_BITS];
   assign stored_sig = stored[SIG_BITS-1:0];
 
-  // The probe key already holds the position minus the predicted motion
-  assign offset_x = x_predicted - OFFSET_BITS'(stored_x);
-  assign offset_y = y_predicted - OFFSET_BITS'(stored_y);
-  assign distance_x = offset_x[OFFSET_BITS-1] ? -offset_x : offset_x;
-  assign distance_y = offset_y[OFFSET_BITS-1] ? -offset_y : offset_y;
+  // The probe key holds the bounds on the stored position, so each test is one signed compare
+  assign position_x = BOUND_BITS'(stored_x);
+  assign position_y = BOUND_BITS'(stored_y);
 
   assign same = previous_known & (stored_tag == previous_frame) & (stored_sig == sig);
-  assign in_window = (distance_x <= OFFSET_BITS'(limit_x)) & (distance_y <= OFFSET_BITS'(limit_y));
-  assign close = (distance_x <= OFFSET_BITS'(agree)) & (distance_y <= OFFSET_BITS'(agree));
+  assign in_window = ($signed(position_x) >= $signed(window_low_x)) & ($signed(position_x) <= $signed(window_high_x))
+                   & ($signed(position_y) >= $signed(window_low_y)) & ($signed(position_y) <= $signed(window_high_y));
+  assign close = ($signed(position_x) >= $signed(agree_low_x)) & ($signed(position_x) <= $signed(agree_high_x))
+               & ($signed(position_y) >= $signed(agree_low_y)) & ($signed(position_y) <= $signed(agree_high_y));
 
   cfm_clock_gate u_compare_gate (
     .clk(clk),
