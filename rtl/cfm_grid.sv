@@ -1,8 +1,8 @@
-// Grid of last frame's vectors: two 512x32 macros and a 512-bit valid array for each.
-// The parity picks roles. Grid `parity` is the current grid, written from S6 with the vectors that
-// pass the filter, and the other is last frame's grid, read at the cell of S1. Its valid bit is
-// looked up in the same cycle, and both come together as the predicted motion at S3. A frame swap
-// clears the valid array of the grid that becomes current, and the sweep clears both.
+// Grid of last frame's vectors: two 512x32 macros, each with a 512-bit valid array.
+// The macro whose number equals the set parity is the current grid and takes the vectors that pass
+// the filter, written from S6. The other holds last frame's grid and is read at the cell of S1
+// while its valid bit is looked up, so the predicted motion is ready at S3. A frame swap clears the
+// valid array of the grid that becomes current, and the sweep clears both.
 module cfm_grid
   import cfm_pkg::*;
 (
@@ -53,6 +53,7 @@ module cfm_grid
   logic [GRID_WORD_BITS-1:0] word;
   logic [GRID_WORD_BITS-1:0] dout [2];
   logic [GRID_WORD_BITS-1:0] read [2];
+  logic                      last_select;
   logic [2*VEC_BITS-1:0]     last_vector;
   logic [1:0]                men;
   logic [1:0]                wen;
@@ -165,7 +166,17 @@ module cfm_grid
   );
 
   // S3 prediction, zero where the cell was empty
-  assign last_vector = parity ? read[0][2*VEC_BITS-1:0] : read[1][2*VEC_BITS-1:0];
+  // The select is a local copy of the parity, one cycle late, which is safe because the first
+  // prediction after a frame swap comes two cycles on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_select <= 1'b0;
+    end else begin
+      last_select <= parity;
+    end
+  end
+
+  assign last_vector = last_select ? read[0][2*VEC_BITS-1:0] : read[1][2*VEC_BITS-1:0];
   assign predicted_dx = s3_grid_valid ? last_vector[VEC_BITS-1:0] : '0;
   assign predicted_dy = s3_grid_valid ? last_vector[2*VEC_BITS-1:VEC_BITS] : '0;
 

@@ -47,6 +47,7 @@ module cfm_occupancy
   logic                          read_b;
 
   // Bucket copies, one for each quarter of the array
+  // The copies are equal by design, so synthesis must be told to keep registers or it joins them.
   cfm_clock_gate u_bucket_gate (
     .clk(clk),
     .enable(next_valid),

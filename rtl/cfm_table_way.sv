@@ -69,6 +69,7 @@ module cfm_table_way
   logic                   read_b_clk;
   logic                   compare_clk;
 
+  logic                   set_select;
   logic [ENTRY_BITS-1:0]  stored;
   logic [FRAME_BITS-1:0]  stored_tag;
   logic [POS_BITS-1:0]    stored_y;
@@ -137,7 +138,17 @@ module cfm_table_way
   end
 
   // S5 compare against the previous set
-  assign stored = parity ? read_a : read_b;
+  // A local copy of the parity, one cycle late, keeps the select off the shared net. Late is safe
+  // because a frame swap leaves S2..S5 empty, so the first compare in a frame comes three cycles on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_select <= 1'b0;
+    end else begin
+      set_select <= parity;
+    end
+  end
+
+  assign stored = set_select ? read_a : read_b;
   assign stored_tag = stored[ENTRY_BITS-1 -: FRAME_BITS];
   assign stored_y = stored[SIG_BITS+POS_BITS +: POS_BITS];
   assign stored_x = stored[SIG_BITS +: POS_BITS];
