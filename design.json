@@ -71,7 +71,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_grid_sram1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1134 @@
+// Self-checking top-level testbench of the census flow matcher
+module cfm_tb;
+
+  // Register map
+  localparam logic [11:0] STATUS_ADDR = 12'h000;
+  localparam logic [11:0] LIMIT_X_ADDR = 12'h004;
+  localparam logic [11:0] LIMIT_Y_ADDR = 12'h008;
+  localparam logic [11:0] AGREE_ADDR = 12'h00C;
+  localparam logic [11:0] FRAME_ADDR = 12'h010;
+  localparam logic [11:0] SIGNATURES_ADDR = 12'h014;
+
+  // TAP instructions
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_BIST_START = 4'b0100;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
+
+  // Sizes
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_FRAMES = 2048;
+  localparam int FIFO_DEPTH = 16;
+  localparam int SWEEP_CYCLES = 512;
+  localparam int BIST_LIMIT_CYCLES = 50000;
+  localparam logic [10:0] LIMIT_X_DEFAULT = 11'd32;
+  localparam logic [10:0] LIMIT_Y_DEFAULT = 11'd32;
+  localparam logic [10:0] AGREE_DEFAULT = 11'd8;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+  logic        apb_pclk = 1'b0;
+  logic        apb_presetn = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        tap_tck = 1'b0;
+  logic        tap_tms = 1'b1;
+  logic        tap_tdi = 1'b0;
+  logic        tap_tdo;
+  logic        por_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  cfm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .tap_tck(tap_tck),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .por_n(por_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  string case_root = "tests/cases";
+  real core_period = 8.51;
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h2545_F491;
+
+  // Clocks with unrelated phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(2.1);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(6.7);
+    forever begin
+      #(10.0);
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  initial begin
+    #(13.9);
+    forever begin
+      #(20.0);
+      tap_tck = ~tap_tck;
+    end
+  end
+
+  int core_cycle = 0;
+  realtime core_edge_time = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    core_edge_time = $realtime;
+  end
+
+  // Failure and randomness
+  bit failed = 0;
+
+  // The caller never resumes, so nothing after a failure can print a pass
+  task automatic fail(input string reason);
+    if (!failed) $display("BENCH FAIL at %0.3f ns (test %s): %s", $realtime, test_name, reason);
+    failed = 1;
+    $finish(0);
+    forever #1000;
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish within %0.0f us", limit_us));
+  end
+
+  //--------------------------------------------------------------------------
+  // Cases from the reference model
+
+  logic [63:0] beats [MAX_BEATS];
+  logic [63:0] vectors [MAX_BEATS];
+  logic [31:0] configs [3 * MAX_FRAMES];
+  logic [31:0] counters [7 * MAX_FRAMES];
+  logic [31:0] bist_points [4];
+  int beat_total;
+  int frame_total;
+  int vector_total;
+  int counter_total;
+  string case_name = "";
+  bit makes_vector [MAX_BEATS];
+  int frame_of_beat [MAX_BEATS];
+  int frame_start_beat [MAX_FRAMES];
+
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    logic [31:0] sizes [4];
+    int frame;
+    int beat;
+    folder = {case_root, "/", name};
+    case_name = name;
+    foreach (sizes[index]) sizes[index] = '1;
+    require_file({folder, "/sizes.hex"});
+    require_file({folder, "/beats.hex"});
+    require_file({folder, "/config.hex"});
+    require_file({folder, "/vectors.hex"});
+    require_file({folder, "/counters.hex"});
+    $readmemh({folder, "/sizes.hex"}, sizes);
+    if (sizes[3] == '1) begin
+      fail($sformatf("%s/sizes.hex does not hold four numbers", folder));
+    end
+    beat_total = sizes[0];
+    frame_total = sizes[1];
+    vector_total = sizes[2];
+    counter_total = sizes[3];
+    if (beat_total > MAX_BEATS || vector_total > MAX_BEATS || frame_total > MAX_FRAMES || counter_total > MAX_FRAMES) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+    end
+    if (beat_total > 0) $readmemh({folder, "/beats.hex"}, beats, 0, beat_total - 1);
+    if (frame_total > 0) $readmemh({folder, "/config.hex"}, configs, 0, 3 * frame_total - 1);
+    if (vector_total > 0) $readmemh({folder, "/vectors.hex"}, vectors, 0, vector_total - 1);
+    if (counter_total > 0) $readmemh({folder, "/counters.hex"}, counters, 0, 7 * counter_total - 1);
+
+    // Frame of every beat
+    frame = 0;
+    frame_start_beat[0] = -1;
+    for (int index = 0; index < beat_total; index++) begin
+      if ($isunknown(beats[index])) fail($sformatf("case %s: beat %0d is unreadable", name, index));
+      if (beats[index][46]) begin
+        frame++;
+        frame_start_beat[frame] = index;
+      end
+      frame_of_beat[index] = frame;
+      makes_vector[index] = 1'b0;
+    end
+    if (frame + 1 != frame_total) begin
+      fail($sformatf("case %s: %0d frame starts but %0d configuration lines", name, frame, frame_total));
+    end
+
+    // Pair each vector with the latest beat of its position and frame, which
+    // gives a lower bound on the vectors owed at any time
+    beat = beat_total - 1;
+    for (int index = vector_total - 1; index >= 0; index--) begin
+      while (beat >= 0 && !(beats[beat][34:24] == vectors[index][10:0] && beats[beat][45:35] == vectors[index][21:11]
+                            && frame_of_beat[beat] == int'(vectors[index][63:46]))) begin
+        beat--;
+      end
+      if (beat < 0) fail($sformatf("case %s: vector %0d (%016h) has no beat", name, index, vectors[index]));
+      makes_vector[beat] = 1'b1;
+      beat--;
+    end
+    $display("note: case %s holds %0d beats, %0d frames, %0d vectors", name, beat_total, frame_total, vector_total);
+  endtask
+
+  // Beats before which the case runs a BIST
+  task automatic load_bist_points(output int total);
+    string path;
+    path = {case_root, "/", case_name, "/bist.hex"};
+    require_file(path);
+    foreach (bist_points[index]) bist_points[index] = '1;
+    $readmemh(path, bist_points);
+    total = 0;
+    while (total < 4 && bist_points[total] != '1) begin
+      if (bist_points[total] >= beat_total || (total > 0 && bist_points[total] <= bist_points[total - 1])) begin
+        fail($sformatf("%s: beat number %0d out of order or range", path, bist_points[total]));
+      end
+      total++;
+    end
+    if (total == 0) fail($sformatf("%s holds no beat number", path));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Feature input driver, on falling edges
+
+  typedef struct packed {
+    logic [63:0] data;
+    int gap;
+    int index;
+  } item_t;
+
+  item_t send_queue [$];
+  item_t offer_item;
+  bit offer_loaded = 0;
+  bit offer_live = 0;
+  bit offer_ready = 0;
+  int offer_gap = 0;
+  int offer_epoch = 0;
+  int core_reset_epoch = 0;
+  int accepted_total = 0;
+  int accepted_beat_index = -1;
+  int last_accept_cycle = 0;
+  int first_offer_cycle = 0;
+  bit first_offer_seen = 0;
+  int accept_cycle_of_beat [MAX_BEATS];
+  int owed = 0;
+  int owed_peak = 0;
+
+  always @(negedge core_clk) begin
+    if (offer_live && offer_ready && offer_epoch == core_reset_epoch) begin
+      accepted_total++;
+      last_accept_cycle = core_cycle;
+      if (offer_item.index >= 0) begin
+        accepted_beat_index = offer_item.index;
+        accept_cycle_of_beat[offer_item.index] = core_cycle;
+        if (makes_vector[offer_item.index]) owed++;
+      end
+      offer_live = 0;
+      offer_loaded = 0;
+    end
+
+    if (!offer_loaded && send_queue.size() > 0) begin
+      offer_item = send_queue.pop_front();
+      offer_loaded = 1;
+      offer_gap = offer_item.gap;
+    end
+    if (offer_loaded && !offer_live) begin
+      if (offer_gap > 0) begin
+        offer_gap--;
+      end else begin
+        offer_live = 1;
+        if (!first_offer_seen) begin
+          first_offer_seen = 1;
+          first_offer_cycle = core_cycle + 1;
+        end
+      end
+    end
+
+    // Idle cycles carry random data, which the block must ignore
+    s_axis_tvalid <= offer_live;
+    s_axis_tdata <= offer_live ? offer_item.data : {next_random(), next_random()};
+    offer_ready = (s_axis_tready === 1'b1);
+    offer_epoch = core_reset_epoch;
+  end
+
+  task automatic flush_driver();
+    send_queue.delete();
+    offer_loaded = 0;
+    offer_live = 0;
+  endtask
+
+  task automatic queue_beat(input int index, input int gap);
+    item_t item;
+    item.data = beats[index];
+    item.gap = gap;
+    item.index = index;
+    send_queue.push_back(item);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Vector output: ready pattern, scoreboard and checks
+
+  logic [63:0] expected_queue [$];
+  int vectors_received = 0;
+  int vector_cycles [$];
+  bit out_valid_sample = 0;
+  logic [63:0] out_data_sample;
+  int out_epoch = 0;
+  int forbidden_frame = -1;
+  int out_ready_percent = 100;
+  int out_low_left = 0;
+
+  always @(negedge core_clk) begin
+    logic [63:0] expected;
+    if (out_valid_sample && m_axis_tready && out_epoch == core_reset_epoch) begin
+      if (expected_queue.size() == 0) begin
+        fail($sformatf("vector %0d: none expected, got %016h", vectors_received, out_data_sample));
+      end
+      expected = expected_queue.pop_front();
+      if (out_data_sample !== expected) begin
+        fail($sformatf("vector %0d of case %s: expected %016h, got %016h", vectors_received, case_name, expected,
+                       out_data_sample));
+      end
+      if (forbidden_frame >= 0 && int'(out_data_sample[63:46]) == forbidden_frame) begin
+        fail($sformatf("vector %016h in frame %0d, the first frame after BIST", out_data_sample, forbidden_frame));
+      end
+      vectors_received++;
+      vector_cycles.push_back(core_cycle);
+      owed--;
+    end
+
+    // A vector on offer stays until it is taken
+    if (out_valid_sample && !m_axis_tready && out_epoch == core_reset_epoch && core_rst_n === 1'b1) begin
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== out_data_sample) begin
+        fail($sformatf("m_axis withdrew or changed vector %016h before it was taken", out_data_sample));
+      end
+    end
+
+    // No more vectors outstanding than the output FIFO holds
+    if (owed > FIFO_DEPTH) begin
+      fail($sformatf("%0d vectors outstanding beyond those taken, the FIFO holds %0d", owed, FIFO_DEPTH));
+    end
+    if (owed > owed_peak) owed_peak = owed;
+
+    out_valid_sample = (m_axis_tvalid === 1'b1);
+    out_data_sample = m_axis_tdata;
+    out_epoch = core_reset_epoch;
+
+    if (out_low_left > 0) begin
+      out_low_left--;
+      m_axis_tready <= 1'b0;
+    end else begin
+      m_axis_tready <= (next_random() % 100) < out_ready_percent;
+    end
+  end
+
+  task automatic expect_vectors(input int first, input int last);
+    for (int index = first; index < last; index++) expected_queue.push_back(vectors[index]);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Port checks that hold in every run
+
+  bit checks_on = 0;
+  bit sweep_watch = 0;
+  int core_release_cycle = 0;
+  bit ready_before = 0;
+
+  always @(negedge core_clk) begin
+    if (checks_on) begin
+      if (core_rst_n === 1'b1 && $isunknown({s_axis_tready, m_axis_tvalid})) begin
+        fail("s_axis_tready or m_axis_tvalid is unknown");
+      end
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) begin
+        fail("m_axis_tdata is unknown on a valid vector");
+      end
+
+      // No transfer while the core is in reset
+      if (core_rst_n === 1'b0 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        fail("s_axis_tready or m_axis_tvalid high during the core reset");
+      end
+
+      // The intake stays closed for the sweep after a core reset
+      if (sweep_watch && s_axis_tready === 1'b1) begin
+        sweep_watch = 0;
+        if (core_cycle - core_release_cycle < SWEEP_CYCLES) begin
+          fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the %0d-cycle sweep could end",
+                         core_cycle - core_release_cycle, SWEEP_CYCLES));
+        end
+      end
+    end
+  end
+
+  always @(negedge apb_pclk) begin
+    if (checks_on) begin
+      if (apb_presetn === 1'b0 && apb_pready !== 1'b0) begin
+        fail("apb_pready high during the APB reset");
+      end
+      if (apb_presetn === 1'b1 && $isunknown(apb_pready)) begin
+        fail("apb_pready is unknown");
+      end
+    end
+  end
+
+  // TDO changes only on a falling edge of TCK
+  realtime tck_fall_time = 0;
+
+  always @(negedge tap_tck) begin
+    tck_fall_time = $realtime;
+  end
+
+  always @(tap_tdo) begin
+    if (checks_on && por_n === 1'b1 && $realtime - tck_fall_time > 0.001) begin
+      fail($sformatf("tap_tdo changed to %b away from a falling edge of tap_tck", tap_tdo));
+    end
+  end
+
+  // BIST window seen at the intake
+  bit bist_watch = 0;
+  bit bist_fell = 0;
+  bit bist_rose = 0;
+  int bist_fall_cycle = 0;
+  int bist_rise_cycle = 0;
+  realtime bist_fall_time = 0;
+  realtime bist_rise_time = 0;
+
+  always @(negedge core_clk) begin
+    if (bist_watch) begin
+      if (!bist_fell && ready_before && s_axis_tready === 1'b0) begin
+        bist_fell = 1;
+        bist_fall_cycle = core_cycle;
+        bist_fall_time = core_edge_time;
+      end else if (bist_fell && !bist_rose && s_axis_tready === 1'b1) begin
+        bist_rose = 1;
+        bist_rise_cycle = core_cycle;
+        bist_rise_time = core_edge_time;
+      end
+    end
+    ready_before = (s_axis_tready === 1'b1);
+  end
+
+  // TAP state as the bench drives it
+  typedef enum logic [3:0] {
+    TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  bit tap_known = 0;
+  logic [3:0] tap_instruction = IR_BYPASS;
+  realtime idle_entry_time = 0;
+  int idle_entry_cycle = 0;
+
+  //--------------------------------------------------------------------------
+  // Resets, each asserted away from its clock edges
+
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    #(1.9);
+    core_rst_n = 1'b0;
+    core_reset_epoch++;
+    flush_driver();
+    expected_queue.delete();
+    owed = 0;
+    forbidden_frame = -1;
+    snapshot_stale = last_frame_read;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    #(2.3);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    sweep_watch = 1;
+  endtask
+
+  task automatic wait_intake_open();
+    int cycles;
+    cycles = 0;
+    while (s_axis_tready !== 1'b1) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 4 * SWEEP_CYCLES + 100) fail("s_axis_tready did not rise after the reset");
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    repeat (cycles) @(negedge core_clk);
+    core_reset_release();
+  endtask
+
+  task automatic apb_reset_assert();
+    @(negedge apb_pclk);
+    #(3.1);
+    apb_presetn = 1'b0;
+    programmed_limit_x = LIMIT_X_DEFAULT;
+    programmed_limit_y = LIMIT_Y_DEFAULT;
+    programmed_agree = AGREE_DEFAULT;
+    last_frame_read = 0;
+  endtask
+
+  task automatic apb_reset_release();
+    @(negedge apb_pclk);
+    #(3.3);
+    apb_presetn = 1'b1;
+  endtask
+
+  // Every reset at once, then the sweep
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    por_n = 1'b0;
+    tap_tms = 1'b1;
+    #(97.3);
+    por_n = 1'b1;
+    tap_state = TLR;
+    tap_known = 1;
+    #(13.1);
+    apb_presetn = 1'b1;
+    #(21.7);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    sweep_watch = 1;
+    checks_on = 1;
+    wait_intake_open();
+    wait_core_ready();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB master, on falling edges of apb_pclk
+
+  bit apb_busy = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    while (apb_busy) @(negedge apb_pclk);
+    apb_busy = 1;
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : next_random();
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    while (apb_pready !== 1'b1) @(negedge apb_pclk);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'(next_random());
+    apb_paddr = 12'(next_random());
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error !== 1'b0) fail($sformatf("PSLVERR on a read of %03h", address));
+    if ($isunknown(data)) fail($sformatf("unknown read data from %03h", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (error !== 1'b0) fail($sformatf("PSLVERR on a write of %08h to %03h", data, address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("register %03h: expected %08h, got %08h", address, expected, data));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    logic error;
+    apb_access(write, address, next_random(), data, error);
+    if (error !== 1'b1) fail($sformatf("no PSLVERR on a %s of %03h", write ? "write" : "read", address));
+    if (data !== '0) fail($sformatf("read data %08h with PSLVERR at %03h", data, address));
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      apb_read(STATUS_ADDR, status);
+      if (status[0] && !status[1]) break;
+      polls++;
+      if (polls > 2000) fail($sformatf("STATUS stayed at %08h", status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Configuration, sent ahead of the frame that uses it
+
+  logic [10:0] programmed_limit_x = LIMIT_X_DEFAULT;
+  logic [10:0] programmed_limit_y = LIMIT_Y_DEFAULT;
+  logic [10:0] programmed_agree = AGREE_DEFAULT;
+  int apb_reset_frame = -1;
+
+  task automatic wait_config_sent();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      apb_read(STATUS_ADDR, status);
+      if (!status[1]) break;
+      polls++;
+      if (polls > 200) fail("STATUS.cfg_busy stayed high");
+    end
+  endtask
+
+  // The upper bits of each write are random and must be dropped
+  task automatic program_config(input logic [10:0] limit_x, input logic [10:0] limit_y, input logic [10:0] agree);
+    if (limit_x != programmed_limit_x) begin
+      apb_write(LIMIT_X_ADDR, {21'(next_random()), limit_x});
+      programmed_limit_x = limit_x;
+    end
+    if (limit_y != programmed_limit_y) begin
+      apb_write(LIMIT_Y_ADDR, {21'(next_random()), limit_y});
+      programmed_limit_y = limit_y;
+    end
+    if (agree != programmed_agree) begin
+      apb_write(AGREE_ADDR, {21'(next_random()), agree});
+      programmed_agree = agree;
+    end
+    wait_config_sent();
+  endtask
+
+  task automatic wait_beat_accepted(input int index);
+    while (accepted_beat_index < index) @(negedge core_clk);
+  endtask
+
+  // A new setting may go out only once the previous frame start has taken the last one
+  task automatic prepare_frame(input int frame);
+    logic [10:0] limit_x;
+    logic [10:0] limit_y;
+    logic [10:0] agree;
+    limit_x = configs[3 * frame][10:0];
+    limit_y = configs[3 * frame + 1][10:0];
+    agree = configs[3 * frame + 2][10:0];
+    if (limit_x == programmed_limit_x && limit_y == programmed_limit_y && agree == programmed_agree
+        && apb_reset_frame != frame) begin
+      return;
+    end
+    if (frame >= 2) begin
+      wait_beat_accepted(frame_start_beat[frame - 1]);
+      repeat (12) @(negedge core_clk);
+    end
+    if (apb_reset_frame == frame) begin
+      apb_reset_in_traffic();
+    end
+    program_config(limit_x, limit_y, agree);
+  endtask
+
+  // APB reset in mid-traffic, with one access caught by it. The access waits
+  // for the reset to end and then reads the reset value.
+  task automatic apb_reset_in_traffic();
+    logic [31:0] data;
+    bit polling;
+    polling = poller_on;
+    poller_stop();
+    fork
+      apb_read(LIMIT_X_ADDR, data);
+      begin
+        apb_reset_assert();
+        repeat (5) @(negedge apb_pclk);
+        apb_reset_release();
+      end
+    join
+    if (data !== {21'h0, LIMIT_X_DEFAULT}) fail($sformatf("read across the APB reset gave %08h", data));
+    poller_on = polling;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Counter snapshots, read while traffic runs
+
+  bit poller_on = 0;
+  bit poller_active = 0;
+  int last_frame_read = 0;
+  int snapshot_stale = -1;
+  int snapshots_checked = 0;
+
+  task automatic check_snapshot(output int frame);
+    logic [31:0] data;
+    logic [31:0] values [6];
+    int line;
+    apb_read(FRAME_ADDR, data);
+    frame = data;
+    if (data[31:18] != 0) fail($sformatf("FRAME reads %08h", data));
+    for (int index = 0; index < 6; index++) begin
+      apb_read(SIGNATURES_ADDR + 12'(4 * index), values[index]);
+      if (values[index][31:24] != 0) fail($sformatf("counter %0d reads %08h", index, values[index]));
+    end
+    last_frame_read = frame;
+    if (frame == snapshot_stale) return;
+    snapshot_stale = -1;
+    line = frame;
+    if (line <= 0 || line >= counter_total) return;
+    if (counters[7 * line] != line) fail($sformatf("case %s: counter line %0d is for frame %0d", case_name, line, counters[7 * line]));
+    for (int index = 0; index < 6; index++) begin
+      if (values[index] != counters[7 * line + 1 + index]) begin
+        fail($sformatf("frame %0d counter %0d: expected %06h, got %06h", frame, index, counters[7 * line + 1 + index],
+                       values[index]));
+      end
+    end
+    snapshots_checked++;
+  endtask
+
+  initial begin
+    int frame;
+    forever begin
+      @(negedge apb_pclk);
+      if (poller_on && apb_presetn === 1'b1) begin
+        poller_active = 1;
+        check_snapshot(frame);
+        poller_active = 0;
+        repeat (30) @(negedge apb_pclk);
+      end
+    end
+  end
+
+  task automatic poller_stop();
+    poller_on = 0;
+    while (poller_active) @(negedge apb_pclk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Traffic
+
+  task automatic send_case(input int first, input int last, input int gap_max);
+    for (int index = first; index < last; index++) begin
+      if (beats[index][46]) prepare_frame(frame_of_beat[index]);
+      queue_beat(index, gap_max == 0 ? 0 : int'(next_random() % (gap_max + 1)));
+    end
+  endtask
+
+  // All beats taken, then every expected vector out
+  task automatic drain();
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen = accepted_total;
+    while (send_queue.size() > 0 || offer_loaded) begin
+      @(negedge core_clk);
+      if (accepted_total != seen) begin
+        seen = accepted_total;
+        quiet = 0;
+      end else begin
+        quiet++;
+        if (quiet > 10000) fail($sformatf("s_axis_tready stayed low for %0d cycles with beat %0d waiting", quiet, offer_item.index));
+      end
+    end
+    quiet = 0;
+    seen = vectors_received;
+    while (expected_queue.size() > 0) begin
+      @(negedge core_clk);
+      if (vectors_received != seen) begin
+        seen = vectors_received;
+        quiet = 0;
+      end else begin
+        quiet++;
+        if (quiet > 2000) begin
+          fail($sformatf("%0d vectors of case %s never came out, the next expected is %016h", expected_queue.size(),
+                         case_name, expected_queue[0]));
+        end
+      end
+    end
+    repeat (40) @(negedge core_clk);
+  endtask
+
+  task automatic run_case(input int gap_max);
+    expect_vectors(0, vector_total);
+    send_case(0, beat_total, gap_max);
+    drain();
+  endtask
+
+  // The last snapshot must be the last closed frame once traffic has stopped
+  task automatic check_last_snapshot();
+    int frame;
+    repeat (60) @(negedge apb_pclk);
+    check_snapshot(frame);
+    if (frame != frame_total - 2) fail($sformatf("FRAME reads %0d after traffic, expected %0d", frame, frame_total - 2));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // TAP master: TMS and TDI change on falling edges, TDO is read on rising edges
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TLR: return tms ? TLR : RTI;
+      RTI: return tms ? SELECT_DR : RTI;
+      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SELECT_DR : RTI;
+      SELECT_IR: return tms ? TLR : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
+      default: return tms ? SELECT_DR : RTI;
+    endcase
+  endfunction
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+    if (por_n === 1'b1 && checks_on) begin
+      if ($isunknown(tap_tdo)) fail("tap_tdo is unknown");
+      if (tap_known && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0) begin
+        fail($sformatf("tap_tdo is %b outside Shift-IR and Shift-DR (state %s)", tap_tdo, tap_state.name()));
+      end
+    end else if (por_n === 1'b0 && tap_tdo !== 1'b0) begin
+      fail("tap_tdo high while por_n is asserted");
+    end
+    if (tap_known) begin
+      if (tap_state == UPDATE_IR && !tms) begin
+        idle_entry_time = $realtime;
+        idle_entry_cycle = core_cycle;
+      end
+      tap_state = tap_next(tap_state, tms);
+      if (tap_state == TLR) tap_instruction = IR_BYPASS;
+    end
+  endtask
+
+  task automatic tap_steps(input bit tms, input int count);
+    bit tdo;
+    repeat (count) tap_step(tms, next_random(), tdo);
+  endtask
+
+  // Five TMS-high edges reach Test-Logic-Reset from any state
+  task automatic tap_reset();
+    tap_steps(1'b1, 5);
+    if (tap_known && tap_state != TLR) fail("bench: TAP model not in Test-Logic-Reset");
+    tap_steps(1'b0, 1);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    if (tap_state != RTI) fail($sformatf("bench: IR scan from %s", tap_state.name()));
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 2);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], tdo);
+      captured[index] = tdo;
+    end
+    tap_steps(1'b1, 1);
+    tap_instruction = code;
+    tap_steps(1'b0, 1);
+  endtask
+
+  task automatic tap_load(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001) fail($sformatf("IR captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    if (tap_state != RTI) fail($sformatf("bench: DR scan from %s", tap_state.name()));
+    data_out = '0;
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 2);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], tdo);
+      data_out[index] = tdo;
+    end
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+  endtask
+
+  task automatic read_bist_status(output logic [13:0] status);
+    logic [63:0] captured;
+    if (tap_instruction != IR_BIST_STATUS) tap_load(IR_BIST_STATUS);
+    tap_dr(14, {next_random(), next_random()}, captured);
+    status = captured[13:0];
+    if ($isunknown(status)) fail("BIST_STATUS has unknown bits");
+  endtask
+
+  // A data register of one bit: zero captured, then TDI delayed by one TCK
+  task automatic check_bypass(input string where);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    data_in = {next_random(), next_random()};
+    tap_dr(12, data_in, data_out);
+    if (data_out[11:0] !== {data_in[10:0], 1'b0}) begin
+      fail($sformatf("%s: bypass shifted %03h out of %03h, expected %03h", where, data_out[11:0], data_in[11:0],
+                     {data_in[10:0], 1'b0}));
+    end
+  endtask
+
+  // BIST_STATUS is 14 bits long: TDI comes out after 14 shifts
+  task automatic check_status_length(input string where, output logic [13:0] status);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    data_in = {next_random(), next_random()};
+    tap_dr(22, data_in, data_out);
+    status = data_out[13:0];
+    if (data_out[21:14] !== data_in[7:0]) begin
+      fail($sformatf("%s: BIST_STATUS is not 14 bits long (TDI %02h came out as %02h)", where, data_in[7:0],
+                     data_out[21:14]));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // BIST through the TAP
+
+  // Starts a BIST and polls it to the end. With disturb set, Test-Logic-Reset
+  // and a second start hit the running BIST, and neither may change it.
+  task automatic run_bist(input logic [11:0] expected_fail, input bit disturb, output int cycles);
+    logic [13:0] status;
+    logic [31:0] register;
+    int polls;
+    realtime requested;
+
+    bist_fell = 0;
+    bist_rose = 0;
+    bist_watch = 1;
+    if (s_axis_tready !== 1'b1) fail("bench: BIST started with the intake closed");
+    tap_load(IR_BIST_START);
+    requested = idle_entry_time;
+
+    // Running, with the intake closed and the core not ready
+    polls = 0;
+    do begin
+      read_bist_status(status);
+      polls++;
+      if (polls > 20) fail($sformatf("BIST_STATUS shows no running BIST (%b)", status));
+    end while (!status[1]);
+    if (status[0]) fail("BIST_STATUS shows done while running");
+    apb_expect(STATUS_ADDR, 32'h0);
+    if (!bist_fell) fail("s_axis_tready stayed high with a BIST running");
+
+    if (disturb) begin
+      tap_reset();
+      tap_load(IR_BIST_START);
+    end
+
+    polls = 0;
+    do begin
+      read_bist_status(status);
+      polls++;
+      if (polls > 800) fail($sformatf("BIST not done after %0d polls (%b)", polls, status));
+    end while (!status[0]);
+    bist_watch = 0;
+    if (!bist_rose) fail("BIST done but s_axis_tready still low");
+    cycles = bist_rise_cycle - bist_fall_cycle;
+    if (bist_fall_time < requested) fail("s_axis_tready fell before the BIST request");
+    if (status !== {expected_fail, 2'b01}) begin
+      fail($sformatf("BIST_STATUS %b, expected fail %b, running 0, done 1", status, expected_fail));
+    end
+
+    // One run only, and the core ready again
+    for (int index = 0; index < 3; index++) begin
+      read_bist_status(status);
+      if (status !== {expected_fail, 2'b01}) fail($sformatf("BIST_STATUS changed to %b after the run", status));
+    end
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready fell again after the BIST");
+    wait_core_ready();
+    $display("note: BIST took %0d core cycles, intake closed from %0.1f to %0.1f ns", cycles, bist_fall_time,
+             bist_rise_time);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  // Full rate, then a few isolated beats for the latency
+  task automatic run_workload();
+    localparam int TAIL = 24;
+    localparam int TAIL_GAP = 30;
+    int full;
+    int cycles;
+    int rate;
+    int latency;
+    int measured;
+    int count;
+    int vector;
+
+    start_up();
+    load_case("workload");
+    if (beat_total <= TAIL) fail("workload case too short");
+    poller_on = 1;
+    full = beat_total - TAIL;
+    expect_vectors(0, vector_total);
+    first_offer_seen = 0;
+    send_case(0, full, 0);
+    wait_beat_accepted(full - 1);
+    cycles = accept_cycle_of_beat[full - 1] - first_offer_cycle + 1;
+    rate = (full * 1000) / cycles;
+
+    for (int index = full; index < beat_total; index++) begin
+      if (beats[index][46]) prepare_frame(frame_of_beat[index]);
+      queue_beat(index, TAIL_GAP);
+    end
+    drain();
+
+    // Each isolated beat has the pipeline to itself
+    latency = 0;
+    measured = 0;
+    for (int index = full; index < beat_total; index++) begin
+      count = 0;
+      foreach (vector_cycles[position]) begin
+        if (vector_cycles[position] > accept_cycle_of_beat[index] && vector_cycles[position] <= accept_cycle_of_beat[index] + TAIL_GAP) begin
+          count++;
+          vector = vector_cycles[position];
+        end
+      end
+      if (count == 1) begin
+        measured++;
+        if (vector - accept_cycle_of_beat[index] - 1 > latency) latency = vector - accept_cycle_of_beat[index] - 1;
+      end
+    end
+    if (measured == 0) fail("no isolated beat gave a vector, so the latency is not measured");
+
+    check_last_snapshot();
+    poller_stop();
+    if (snapshots_checked == 0) fail("no counter snapshot was compared");
+    $display("note: %0d beats at full rate in %0d cycles, latency from %0d isolated beats, %0d snapshots compared", full,
+             cycles, measured, snapshots_checked);
+    $display("FIGURE signatures_per_kcycle %0d", rate);
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // BIST on an idle core for the figures, then the case with its own BIST
+  task automatic run_bist_test();
+    int cycles;
+    int points;
+    int point;
+    int made;
+    int expected;
+
+    start_up();
+    tap_reset();
+    run_bist(12'h000, 1'b0, cycles);
+    if (cycles > BIST_LIMIT_CYCLES) fail($sformatf("BIST took %0d cycles", cycles));
+    $display("FIGURE bist_cycles %0d", cycles);
+    $display("FIGURE bist_start_ns %0d", int'(bist_fall_time));
+    $display("FIGURE bist_end_ns %0d", int'(bist_rise_time));
+
+    load_case("bist");
+    load_bist_points(points);
+    poller_on = 1;
+    point = 0;
+    made = 0;
+    for (int index = 0; index < points; index++) begin
+      expected = made;
+      for (int beat = point; beat < bist_points[index]; beat++) expected += makes_vector[beat];
+      expect_vectors(made, expected);
+      made = expected;
+      send_case(point, bist_points[index], 0);
+      drain();
+      run_bist(12'h000, 1'b1, cycles);
+      point = bist_points[index];
+      forbidden_frame = frame_of_beat[point];
+    end
+    expect_vectors(made, vector_total);
+    send_case(point, beat_total, 0);
+    drain();
+    check_last_snapshot();
+    poller_stop();
+  endtask
+
+  task automatic run_bist_fault();
+    int cycles;
+    start_up();
+    tap_reset();
+    run_bist(12'h800, 1'b0, cycles);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
+    void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+
+    if (test_name == "workload") run_workload();
+    else if (test_name == "bist") run_bist_test();
+    else if (test_name == "bist_fault") run_bist_fault();
+    else fail($sformatf("unknown test %s", test_name));
+
+    if (!failed) $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Behavioural model of the 512x32 single-port SRAM macro, with an optional stuck-at fault
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM
+);
+
+  localparam int WIDTH = 32;
+  localparam int WORDS = 512;
+
+  // The fault sits in the middle of the array, away from the first and last words
+  localparam int FAULT_WORD = 173;
+  localparam int FAULT_BIT = 21;
+
+  logic [WIDTH-1:0] memory [WORDS];
+  logic [WIDTH-1:0] read_data;
+
+  bit fault_on;
+  bit fault_value;
+
+  assign A_DOUT = read_data;
+
+  // Fault injection by instance name
+  initial begin : fault_setup
+    string pattern;
+    string path;
+    fault_on = 0;
+    fault_value = 1;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", pattern)) begin
+      for (int start = 0; start + pattern.len() <= path.len(); start++) begin
+        if (path.substr(start, start + pattern.len() - 1) == pattern) begin
+          fault_on = 1;
+        end
+      end
+    end
+    if (fault_on) begin
+      $display("note: stuck-at fault in %m, bit %0d of word %0d stuck at %0d", FAULT_BIT, FAULT_WORD, fault_value);
+    end
+  end
+
+  function automatic logic [WIDTH-1:0] stored(input logic [8:0] address, input logic [WIDTH-1:0] word);
+    if (fault_on && address == FAULT_WORD) begin
+      word[FAULT_BIT] = fault_value;
+    end
+    return word;
+  endfunction
+
+  // One port at a time: A_BIST_EN picks the pins
+  task automatic access(input logic enable, input logic write, input logic read, input logic [8:0] address,
+                        input logic [WIDTH-1:0] data, input logic [WIDTH-1:0] mask);
+    logic [WIDTH-1:0] merged;
+    if (enable !== 1'b0) begin
+      if (enable !== 1'b1 || $isunknown({write, read})) begin
+        read_data <= 'x;
+      end else if (write || read) begin
+        if ($isunknown(address)) begin
+          read_data <= 'x;
+        end else begin
+          merged = memory[address];
+          if (write) begin
+            merged = (merged & ~mask) | (data & mask);
+            memory[address] = stored(address, merged);
+          end
+          if (read) begin
+            read_data <= stored(address, merged);
+          end
+        end
+      end
+    end
+  endtask
+
+  always @(posedge A_CLK) begin
+    if (A_BIST_EN === 1'b0) begin
+      access(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+    end else if (A_BIST_EN !== 1'b1) begin
+      read_data <= 'x;
+    end
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1) begin
+      access(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+    end
+  end
+
+endmodule
