@@ -1,0 +1,43 @@
+# Testbench runs in Poppy, four-state
+
+.PHONY: sim sim-all
+
+SIM_DIR := $(BUILD)/sim
+SIM_TOP := cfm_tb
+SIM_SEED ?= 1
+TEST ?= workload
+SIM_MODELS := $(sort $(wildcard tb/cells/*.sv) $(wildcard tb/models/*.sv))
+SIM_OPTIONS := --top $(SIM_TOP) --timescale 1ns/1ps --threads $(THREADS) --seed $(SIM_SEED) --cache $(SIM_DIR)/cache
+
+# Sources and runs as design.json lists them, with our own cell and SRAM models
+$(SIM_DIR)/files.f: design.json $(SIM_MODELS)
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	printf '%s\n' $(SIM_MODELS) >> $@
+
+$(SIM_DIR)/runs.txt: design.json
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+# One run: make sim TEST=workload
+sim: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
+	args="$$(grep -E -m1 -- '^\+test=$(TEST)( |$$)' $(SIM_DIR)/runs.txt || echo +test=$(TEST))"; \
+	poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args 2> $(SIM_DIR)/$(TEST).err | tee $(SIM_DIR)/$(TEST).log
+	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+
+# Every run, each with its own log; the simulator's own messages go to NAME.err
+sim-all: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
+	failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+test=//' -e 's/ .*//'); \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args > $(SIM_DIR)/$$name.log 2> $(SIM_DIR)/$$name.err; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  if tail -n 1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS'; then \
+	    printf 'PASS %-12s %5.1f s\n' $$name $$seconds; \
+	  else \
+	    printf 'FAIL %-12s %5.1f s  %s\n' $$name $$seconds "$$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$name.log)"; \
+	    failed=1; \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$failed
