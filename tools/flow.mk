@@ -1,0 +1,103 @@
+# Layout flow: OpenROAD-flow-scripts run by laypnr on the synthesis netlist
+
+FLOW_WORK := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cfm/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cfm/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/cfm/base
+FLOW_NETLIST ?= $(BUILD)/synth/cfm.v
+FLOW_SDC ?= $(ROOT)/constraints/cfm_flow.sdc
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYPNR := /usr/local/bin/laypnr
+
+# The netlist is copied in by the rule below, so -o keeps the flow from
+# running its own synthesis on each call.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Repair buffers nets against crosstalk unless told not to; no limit of
+# the block asks for that, and at this size it floods the channels.
+export PNR_AIM_PARTS := -noise_cures 0
+
+# Stage inputs the flow does not track itself
+FLOORPLAN_INPUTS := $(ROOT)/flow/config.mk $(ROOT)/flow/tracks.tcl $(ROOT)/flow/layers.tcl \
+  $(ROOT)/flow/scan_replace.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+PLACE_INPUTS := $(ROOT)/flow/global_place.tcl $(ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS := $(ROOT)/flow/cts.tcl
+ROUTE_INPUTS := $(ROOT)/flow/route.tcl $(ROOT)/flow/antennas.tcl
+
+# Removes a stage's database when one of its inputs is newer, so that
+# the flow restarts from that stage
+define restart-from
+	@for input in $(2); do \
+	  if [ -f $(1) ] && [ $$input -nt $(1) ]; then \
+	    echo "$$input changed: restarting from $(notdir $(1))"; rm -f $(1); break; \
+	  fi; \
+	done
+endef
+
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+.PHONY: floorplan place cts global-route route final place-check check-floorplan layout-picture
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	cp $(FLOW_NETLIST) $@
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(call restart-from,$(FLOW_RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
+	$(ORFS) floorplan
+
+place: floorplan
+	$(call restart-from,$(FLOW_RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
+	$(ORFS) place
+
+cts: place
+	$(call restart-from,$(FLOW_RESULTS)/4_1_cts.odb,$(CTS_INPUTS))
+	$(ORFS) cts
+
+global-route: cts
+	$(call restart-from,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_INPUTS))
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/results/synth.v
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
+
+# Placed design as DEF, for the checks, the pictures and early sign-off
+$(FLOW_WORK)/results/placed.def: $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_RESULTS)/3_place.odb.def
+	$(ORFS) 3_place.odb.def
+	cp $(FLOW_RESULTS)/3_place.odb.def $@
+
+# The flow through placement and stitching, held to its constraints,
+# supplies and floorplan
+place-check: place $(FLOW_WORK)/results/placed.def
+	rm -f $(FLOW_REPORTS)/place_check.json
+	-$(ORFS) run RUN_SCRIPT=$(ROOT)/tools/place_check.tcl RUN_LOG_NAME_STEM=place_check \
+	  OR_ARGS="--no-guess --run-record $(FLOW_REPORTS)/place_check.json" > /dev/null
+	@grep -q '"end": "pass"' $(FLOW_REPORTS)/place_check.json \
+	  || { tail -20 $(FLOW_LOGS)/place_check.log; echo "place check failed"; exit 1; }
+	@echo "place check passed: constraints, placement and supplies"
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan: $(FLOW_WORK)/results/placed.def
+	python3 $(ROOT)/scripts/check_floorplan.py $< --config $(ROOT)/flow/config.mk \
+	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+# Placed layout pictures
+layout-picture: $(FLOW_WORK)/results/placed.def
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_WORK)/placed \
+	QT_QPA_PLATFORM=offscreen openroad -exit $(ROOT)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	ls $(FLOW_WORK)/placed_*.png
