@@ -1,0 +1,60 @@
+# Power grid: Metal1 rails, Metal5 straps, TopMetal1 straps as the block's supply pins
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Column gap
+# The rows in the gap between the macro columns reach no other strap, so
+# one TopMetal1 pair is set in the middle of the gap and the rest follow
+# at the pitch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap_x0 {}
+set gap_x1 {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    if {$gap_x0 eq "" || [$box xMax] < $gap_x0} {
+      set gap_x0 [$box xMax]
+    }
+    if {$gap_x1 eq "" || [$box xMin] > $gap_x1} {
+      set gap_x1 [$box xMin]
+    }
+  }
+}
+set strap_width 8.0
+set strap_spacing 4.0
+set strap_pitch 75.6
+set pair_x [expr {($gap_x0 + $gap_x1) / 2.0 / $dbu - $strap_width - $strap_spacing / 2.0}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_offset [expr {round(fmod($pair_x - $core_x0, $strap_pitch) * 100) / 100.0}]
+
+# Core grid
+# The Metal5 pitch is ten cell rows and the offset centres each strap on a
+# rail of its own net, so the straps also feed the rails below them. TopMetal2
+# is the chip's grid and stays empty.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 3.0 -pitch 37.8 -offset 2.28 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Memory grid
+# The memories bring VDD!, VDDARRAY! and VSS! up on Metal4 strips. VDD! only
+# covers the 38.8 um band at the pin edge, so the straps start with VDD
+# 15 um into the macro: in R0 that strap lies on the band, and in MX the
+# ninth strap (166 um) does.
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid memories -layer Metal5 -width 6.0 -pitch 37.8 -offset 15.0 -starts_with POWER
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
