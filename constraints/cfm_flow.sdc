@@ -1,0 +1,28 @@
+# Placement and routing: functional periods with scan_en and scan_mode free, so shift paths get hold repair
+
+set core_clk_period 8.51
+set apb_pclk_period 20.0
+set tap_tck_period 40.0
+set tdo_edge fall
+set constraints [file dirname [file normalize [info script]]]
+
+# The flow reads a copy of this file from its results folder, where the shared files are missing
+if {![file exists $constraints/clocks.sdc]} {
+  set constraints [file normalize $::env(DESIGN_DIR)/../constraints]
+}
+
+source $constraints/clocks.sdc
+source $constraints/boundary.sdc
+
+# scan_mode stays free, but tap_tdo is timed from the falling edge as in functional use. The TDO clock
+# mux is therefore held on the inverted tap_tck, or a scan launch on the rising edge would fail that budget.
+set_case_analysis 0 [get_pins u_tap.u_tdo_clock_mux.u_cell/S]
+
+source /opt/signoff/sdc.tcl
+source $constraints/feature_port.sdc
+source $constraints/vector_port.sdc
+source $constraints/apb.sdc
+source $constraints/tap.sdc
+source $constraints/scan.sdc
+source $constraints/resets.sdc
+source $constraints/crossings.sdc
