@@ -22,8 +22,8 @@ PIN_SIDES = [
     (r"apb_.*|tap_.*|por_n|scan_.*", "south"),
 ]
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
-SCAN_CELL = "sg13g2_sdfrbp_1"
-LOCKUP_CELL = "sg13g2_dllrq_1"
+SCAN_CELL = re.compile(r"sg13g2_sdfrbp_\d+")
+LOCKUP_CELL = re.compile(r"sg13g2_dllrq_\d+")
 CHAINS = 8
 
 
@@ -369,7 +369,7 @@ def check_chains(layout, results):
     for net, connections in layout["nets"].items():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
-    scan_cells = [n for n, c in components.items() if c["master"] == SCAN_CELL]
+    scan_cells = [n for n, c in components.items() if SCAN_CELL.fullmatch(c["master"])]
 
     def next_cells(net, depth=0):
         found = []
@@ -377,9 +377,9 @@ def check_chains(layout, results):
             if inst == "PIN":
                 continue
             master = components.get(inst, {}).get("master", "")
-            if master == SCAN_CELL and pin == "SCD":
+            if SCAN_CELL.fullmatch(master) and pin == "SCD":
                 found.append(inst)
-            elif master == LOCKUP_CELL and pin == "D":
+            elif LOCKUP_CELL.fullmatch(master) and pin == "D":
                 found.append(inst)
             elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and depth < 4:
                 output = pin_net.get((inst, "X"))
@@ -417,7 +417,7 @@ def check_chains(layout, results):
                 break
             cell = following[0]
             seen.add(cell)
-            if components[cell]["master"] == SCAN_CELL:
+            if SCAN_CELL.fullmatch(components[cell]["master"]):
                 length += 1
             net = pin_net.get((cell, "Q"))
             if net is None:
