@@ -29,3 +29,71 @@ sdc = ["constraints/cfm_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/cfm_capture.sdc"]
+
+[timing]
+max_fanout = 8
+max_slew_ns = 2.5074
+max_delay_ns = 40.0
+
+# Handshake and status bits, each through its own cfm_sync pair
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_request", "u_cfg_receiver.cfg_acknowledge", "u_snapshot_sender.snap_request", "u_apb_regs.snap_acknowledge", "u_core.u_sweep.core_ready"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, and core_ready to the STATUS register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_request", "u_bist_ctrl.start_acknowledge", "u_bist_ctrl.done", "u_bist_ctrl.running", "u_core.g_way[*].u_way.bist_fail", "u_core.u_grid.bist_fail"]
+reason = "BIST start handshake and status for the TAP; the fail bits change only while running is high, so they are stable once done is seen"
+
+# Held data behind a synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_held_limit_x", "u_apb_regs.cfg_held_limit_y", "u_apb_regs.cfg_held_agree"]
+reason = "the APB side holds the configuration while its request is high, and the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_sender.snap_held_*"]
+reason = "the core holds the snapshot while its request is high, and the APB side loads it only after the synchronized request"
+
+# Resets in functional use
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the apb_pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n"]
+to = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "power-on reset of the TAP, asserted asynchronously and released through the tap_tck reset synchronizer"
+
+# Resets in the scan modes
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn", "por_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, so each reset reaches its flops straight from the pin; the tester holds it steady while it pulses the clocks"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains; scan_en also drives the clock gates' test enables, and functional use holds both scan pins low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one clock domain to the next"
