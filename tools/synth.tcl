@@ -60,7 +60,7 @@ set registers [get_cells -hierarchical -filter "ref_name =~ sg13g2_df*"]
 set latches [get_cells -hierarchical -filter "ref_name =~ sg13g2_dl*"]
 set buffers [get_cells -hierarchical -filter "is_buffer == true"]
 set inverters [get_cells -hierarchical -filter "is_inverter == true"]
-set macros_placed [get_cells -hierarchical -filter "is_macro == true"]
+set sram_cells [get_cells -hierarchical -filter "is_macro == true"]
 
 set summary [open $out_dir/$top.summary.rpt w]
 puts $summary "cells [llength $all_cells]"
@@ -68,6 +68,6 @@ puts $summary "flip_flops [llength $registers]"
 puts $summary "latches [llength $latches]"
 puts $summary "buffers [llength $buffers]"
 puts $summary "inverters [llength $inverters]"
-puts $summary "macros [llength $macros_placed]"
+puts $summary "macros [llength $sram_cells]"
 puts $summary "worst_slack_ns [format %.3f [worst_slack -max]] (ideal clocks, wires by fanout)"
 close $summary
