@@ -17,13 +17,12 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# Repair buffers nets against crosstalk unless told not to; no limit of
-# the block asks for that, and at this size it floods the channels.
-export PNR_AIM_PARTS := -noise_cures 0
+# Settings of the tool's own, given ahead of the floorplan
+export PRE_FLOORPLAN_TCL := $(ROOT)/tools/flow_settings.tcl
 
 # Stage inputs the flow does not track itself
 FLOORPLAN_INPUTS := $(ROOT)/flow/config.mk $(ROOT)/flow/tracks.tcl $(ROOT)/flow/layers.tcl \
-  $(ROOT)/flow/scan_replace.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+  $(ROOT)/flow/scan_replace.tcl $(ROOT)/tools/flow_settings.tcl
 PLACE_INPUTS := $(ROOT)/flow/global_place.tcl $(ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS := $(ROOT)/flow/route.tcl $(ROOT)/flow/antennas.tcl
@@ -44,7 +43,9 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
 
 .PHONY: floorplan place cts global-route route final place-check check-floorplan layout-picture
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+# The flow reads the constraints once, when it loads the netlist, so a
+# change to either starts it from there
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(ROOT)/constraints/*.sdc)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	cp $(FLOW_NETLIST) $@
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
