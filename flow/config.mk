@@ -60,17 +60,21 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 
 # Clock tree
+# The library's fanout limit of 8 binds the clock tree too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+# The memories' inputs need about 1 ns of hold at the fast corner, and
+# repair that stops at zero slack left misses at sign-off
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antennas.tcl
 
 # Finishing
+# No decap cells: they break the Metal1 spacing rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
