@@ -20,6 +20,11 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 # Settings of the tool's own, given ahead of the floorplan
 export PRE_FLOORPLAN_TCL := $(ROOT)/tools/flow_settings.tcl
 
+# The tree builder spends skew on timing unless bounded, and the port
+# registers must stay within 0.3 ns or so of each other. These arguments
+# replace the stage's own, so the cluster size of 8 is given again.
+export CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3
+
 # Stage inputs the flow does not track itself
 FLOORPLAN_INPUTS := $(ROOT)/flow/config.mk $(ROOT)/flow/tracks.tcl $(ROOT)/flow/layers.tcl \
   $(ROOT)/flow/scan_replace.tcl $(ROOT)/tools/flow_settings.tcl
