@@ -4,12 +4,18 @@
 
 SIMULATE := poppy sim --threads $(THREADS) -f {files} --top {top}
 DFT_WORK := $(BUILD)/dft
-SCAN_NETLIST ?= $(BUILD)/flow/results/ihp-sg13g2/cfm/base/6_final.v
+SCAN_LAYOUT ?= $(BUILD)/flow/results/ihp-sg13g2/cfm/base/6_final
+SCAN_NETLIST ?= $(SCAN_LAYOUT).v
+SCAN_DEF ?= $(SCAN_LAYOUT).def
 RESET_NETLIST ?= $(wildcard $(SCAN_NETLIST))
-SCAN_DESCRIPTION ?= doc/scan_chains.rst
 
-scan-sim:
-	python3 scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --description $(SCAN_DESCRIPTION) \
+# The expected chains are traced from the same layout as the netlist
+$(DFT_WORK)/scan_chains.rst: $(SCAN_DEF) scripts/chain_description.py
+	mkdir -p $(DFT_WORK)
+	python3 scripts/chain_description.py $(SCAN_DEF) --out $@
+
+scan-sim: $(DFT_WORK)/scan_chains.rst
+	python3 scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --description $< \
 	  --work $(DFT_WORK)/scan_shift_sim --simulator '$(SIMULATE)'
 
 # The RTL stands in until there is a netlist
@@ -18,9 +24,8 @@ reset-sim:
 	  --work $(DFT_WORK)/reset_x_sim --simulator '$(SIMULATE)'
 
 # Each check must run and fail, on a broken chain and on an unknown input
-dft-selftest:
-	mkdir -p $(DFT_WORK)
-	python3 scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --description $(SCAN_DESCRIPTION) \
+dft-selftest: $(DFT_WORK)/scan_chains.rst
+	python3 scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --description $< \
 	  --work $(DFT_WORK)/scan_shift_broken --simulator '$(SIMULATE)' --break-chain 3 \
 	  > $(DFT_WORK)/scan_shift_broken.log; \
 	  status=$$?; cat $(DFT_WORK)/scan_shift_broken.log; \
