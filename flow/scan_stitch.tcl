@@ -302,7 +302,7 @@ foreach chain_cells $ordered {
     incr position
   }
 
-  # The port gets a net and a buffer of its own; the old tie-off goes
+  # Scan-out buffer, old tie-off removed
   set out_net [$out_bterm getNet]
   if {$out_net ne "NULL"} {
     $out_bterm disconnect
