@@ -37,24 +37,25 @@ set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set strap_offset [expr {round(fmod($pair_x - $core_x0, $strap_pitch) * 100) / 100.0}]
 
 # Core grid
-# The Metal5 pitch is ten cell rows and the offset centres each strap on a
-# rail of its own net, so the straps also feed the rails below them. TopMetal2
-# is the chip's grid and stays empty.
+# Each rail reaches TopMetal1 through single-cut stacks, so the stacks take
+# one vertical track on Metal2 to Metal4 instead of the strap's 8 um.
+# Nothing goes on TopMetal2, which is the chip's grid.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 3.0 -pitch 37.8 -offset 2.28 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -min_width_layers {Metal2 Metal3 Metal4}
 
-# Memory grid
-# The memories bring VDD!, VDDARRAY! and VSS! up on Metal4 strips. VDD! only
-# covers the 38.8 um band at the pin edge, so the straps start with VDD
-# 15 um into the macro: in R0 that strap lies on the band, and in MX the
-# ninth strap (166 um) does.
+# Metal5 straps over cells and memories
+# A grid of their own, because in the core grid the rails would join them
+# through vias as long as the straps, which close every vertical track.
+# The pitch of nine rows plus the width (37 um) stays under the 38.8 um
+# band of VDD! at each memory's pin edge, so a VDD strap always lies on it.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width 3.0 -pitch 34.02 -offset 0.39 -starts_with POWER
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# Memory pins
+# VDD!, VDDARRAY! and VSS! come up as Metal4 strips, joined to the straps above
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
-add_pdn_stripe -grid memories -layer Metal5 -width 6.0 -pitch 37.8 -offset 15.0 -starts_with POWER
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
-add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
