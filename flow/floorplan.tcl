@@ -160,6 +160,15 @@ foreach inst $macros {
   }
 }
 
+# Column gap beside the abutted rows
+# Between channels the gap is the only way across the middle of the die, so
+# the placer is kept out of it there and its tracks are left to the wires.
+set gap_x0 [expr {$west_x + $table_width}]
+foreach {upper lower} {2 3 4 5} {
+  set blockage [odb::dbBlockage_create $block $gap_x0 $row_y($lower) $east_x [expr {$row_y($upper) + $macro_height}]]
+  $blockage setSoft
+}
+
 puts [format "floorplan: channels %.2f um, west column %.2f um, column gap %.2f um, east column %.2f um" \
   [expr {$channel / double($dbu)}] [expr {($west_x - $core_x0 - $halo) / double($dbu)}] \
   [expr {($east_x - $west_x - $table_width) / double($dbu)}] $east_column]
