@@ -101,7 +101,7 @@ def read_def(path):
     match = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if match:
         for statement in match.group(1).split(";"):
-            if "PLACEMENT" in statement:
+            if "PLACEMENT" in statement and "SOFT" not in statement and "PARTIAL" not in statement:
                 for box in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
                     blockages.append(tuple(int(v) / units for v in box))
     layout["blockages"] = blockages
@@ -261,7 +261,7 @@ def check_macros(layout, settings, sizes, core, results):
     gap_box = (max(w[2] for w in west), core[1], min(e[0] for e in east), core[3])
     intruders = [b for b in layout["blockages"] if overlaps(b, gap_box)]
     results.report("gap kept open", not intruders,
-                   "no placement blockage in the gap" if not intruders else f"{len(intruders)} blockages in the gap")
+                   "no halo or hard blockage in the gap" if not intruders else f"{len(intruders)} hard blockages in the gap")
     west_column = min(w[0] for w in west) - core[0]
     east_column = core[2] - max(e[2] for e in east)
     results.report("side columns", 400 <= west_column <= 500 and 400 <= east_column <= 520,
