@@ -48,11 +48,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -min_width_
 
 # Metal5 straps over cells and memories
 # A grid of their own, because in the core grid the rails would join them
-# through vias as long as the straps, which close every vertical track.
-# The pitch of nine rows plus the width (37 um) stays under the 38.8 um
-# band of VDD! at each memory's pin edge, so a VDD strap always lies on it.
+# through vias as long as the straps, which close every vertical track. Each
+# strap runs midway between two rails, clear of the stacks that rise from
+# the rails. VSS follows VDD after four rows, and the pitch of eight rows
+# plus the width (32 um) stays under the 38.8 um band of VDD! at each
+# memory's pin edge, so a VDD strap always lies on that band.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 3.0 -pitch 34.02 -offset 0.39 -starts_with POWER
+add_pdn_stripe -grid straps -layer Metal5 -width 1.8 -spacing 13.32 -pitch 30.24 -offset 1.89 -starts_with POWER
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Memory pins
