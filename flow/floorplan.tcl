@@ -42,9 +42,11 @@ set macro_height [$table_master getHeight]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Channel height
-# Each abutted pair of rows stands as one block, so the three channels
-# share what the six rows leave of the core height.
-set channel [expr {($core_y1 - $core_y0 - 6 * $macro_height) / 3}]
+# Rows that stand back to back keep a 1 um seam, because the memories bring
+# Metal2 of their own out to those edges and two of them must not touch.
+# The three channels share what the six rows and two seams leave.
+set seam [expr {round(1.0 * $dbu)}]
+set channel [expr {($core_y1 - $core_y0 - 6 * $macro_height - 2 * $seam) / 3}]
 set channel [expr {$channel - $channel % $grid}]
 if {$channel < $::env(MIN_CHANNEL_HEIGHT) * $dbu} {
   error "floorplan: channels of [expr {$channel / double($dbu)}] um, under $::env(MIN_CHANNEL_HEIGHT) um"
@@ -65,9 +67,9 @@ if {$east_column < 300} {
 # into one channel. Rows 2 and 3, and rows 4 and 5, stand back to back.
 set row_y(6) $core_y0
 set row_y(5) [expr {$row_y(6) + $macro_height + $channel}]
-set row_y(4) [expr {$row_y(5) + $macro_height}]
+set row_y(4) [expr {$row_y(5) + $macro_height + $seam}]
 set row_y(3) [expr {$row_y(4) + $macro_height + $channel}]
-set row_y(2) [expr {$row_y(3) + $macro_height}]
+set row_y(2) [expr {$row_y(3) + $macro_height + $seam}]
 set row_y(1) [expr {$row_y(2) + $macro_height + $channel}]
 
 set plan [list \
@@ -110,7 +112,7 @@ foreach inst $macros {
 
 # Halos
 # A side gets a halo only where it faces logic: not at the core edge, not
-# toward the column gap and not where the next row abuts it.
+# toward the column gap and not across the seam to the next row.
 set gap_reach [expr {round(($::env(MACRO_COLUMN_GAP) + 1) * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -135,10 +137,12 @@ foreach inst $macros {
     if {$same_row && [$other_box xMax] <= $x0 && $x0 - [$other_box xMax] <= $gap_reach} {
       dict unset sides west
     }
-    if {[$other_box yMax] == $y0 && [$other_box xMin] <= $x0 && [$other_box xMax] >= $x1} {
+    if {$y0 - [$other_box yMax] <= $seam && $y0 >= [$other_box yMax] &&
+        [$other_box xMin] <= $x0 && [$other_box xMax] >= $x1} {
       dict unset sides south
     }
-    if {[$other_box yMin] == $y1 && [$other_box xMin] <= $x0 && [$other_box xMax] >= $x1} {
+    if {[$other_box yMin] - $y1 <= $seam && [$other_box yMin] >= $y1 &&
+        [$other_box xMin] <= $x0 && [$other_box xMax] >= $x1} {
       dict unset sides north
     }
   }
@@ -169,6 +173,6 @@ foreach {upper lower} {2 3 4 5} {
   $blockage setSoft
 }
 
-puts [format "floorplan: channels %.2f um, west column %.2f um, column gap %.2f um, east column %.2f um" \
-  [expr {$channel / double($dbu)}] [expr {($west_x - $core_x0 - $halo) / double($dbu)}] \
+puts [format "floorplan: channels %.2f um, seams %.2f um, west column %.2f um, column gap %.2f um, east column %.2f um" \
+  [expr {$channel / double($dbu)}] [expr {$seam / double($dbu)}] [expr {($west_x - $core_x0 - $halo) / double($dbu)}] \
   [expr {($east_x - $west_x - $table_width) / double($dbu)}] $east_column]
