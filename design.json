@@ -72,7 +72,14 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_grid_sram1"
+      "+test=bist_fault +sram_fault=u_grid_sram1",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=hazards",
+      "+test=config",
+      "+test=apb",
+      "+test=tap",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

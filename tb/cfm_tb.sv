@@ -18,7 +18,9 @@ module cfm_tb;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_FRAMES = 2048;
   localparam int FIFO_DEPTH = 16;
+  localparam real TCK_PERIOD = 40.0;
   localparam int SWEEP_CYCLES = 512;
+  localparam int RESET_TO_READY = SWEEP_CYCLES + 2;
   localparam int BIST_LIMIT_CYCLES = 50000;
   localparam logic [10:0] LIMIT_X_DEFAULT = 11'd32;
   localparam logic [10:0] LIMIT_Y_DEFAULT = 11'd32;
@@ -90,6 +92,20 @@ module cfm_tb;
   int unsigned seed = 1;
   int unsigned random_state = 32'h2545_F491;
 
+  // Limits as the APB registers hold them
+  logic [10:0] programmed_limit_x = LIMIT_X_DEFAULT;
+  logic [10:0] programmed_limit_y = LIMIT_Y_DEFAULT;
+  logic [10:0] programmed_agree = AGREE_DEFAULT;
+  bit apb_reset_before [MAX_FRAMES];
+  bit config_decoy = 0;
+
+  // Counter snapshot reader
+  bit poller_on = 0;
+  bit poller_active = 0;
+  int last_frame_read = 0;
+  int snapshot_stale = -1;
+  int snapshots_checked = 0;
+
   // Clocks with unrelated phases
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -111,7 +127,7 @@ module cfm_tb;
   initial begin
     #(13.9);
     forever begin
-      #(20.0);
+      #(TCK_PERIOD / 2.0);
       tap_tck = ~tap_tck;
     end
   end
@@ -417,8 +433,8 @@ module cfm_tb;
       // The intake stays closed for the sweep after a core reset
       if (sweep_watch && s_axis_tready === 1'b1) begin
         sweep_watch = 0;
-        if (core_cycle - core_release_cycle < SWEEP_CYCLES) begin
-          fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the %0d-cycle sweep could end",
+        if (core_cycle - core_release_cycle < RESET_TO_READY) begin
+          fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the synchronizer and the %0d-cycle sweep",
                          core_cycle - core_release_cycle, SWEEP_CYCLES));
         end
       end
@@ -427,8 +443,8 @@ module cfm_tb;
 
   always @(negedge apb_pclk) begin
     if (checks_on) begin
-      if (apb_presetn === 1'b0 && apb_pready !== 1'b0) begin
-        fail("apb_pready high during the APB reset");
+      if (apb_presetn === 1'b0 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)) begin
+        fail("apb_pready, apb_pslverr or apb_prdata not 0 during the APB reset");
       end
       if (apb_presetn === 1'b1 && $isunknown(apb_pready)) begin
         fail("apb_pready is unknown");
@@ -443,9 +459,14 @@ module cfm_tb;
     tck_fall_time = $realtime;
   end
 
+  int tdo_changes = 0;
+
   always @(tap_tdo) begin
-    if (checks_on && por_n === 1'b1 && $realtime - tck_fall_time > 0.001) begin
-      fail($sformatf("tap_tdo changed to %b away from a falling edge of tap_tck", tap_tdo));
+    if (checks_on && por_n === 1'b1) begin
+      tdo_changes++;
+      if ($realtime - tck_fall_time > 0.001) begin
+        fail($sformatf("tap_tdo changed to %b away from a falling edge of tap_tck", tap_tdo));
+      end
     end
   end
 
@@ -457,6 +478,7 @@ module cfm_tb;
   int bist_rise_cycle = 0;
   realtime bist_fall_time = 0;
   realtime bist_rise_time = 0;
+  int ready_falls = 0;
 
   always @(negedge core_clk) begin
     if (bist_watch) begin
@@ -470,6 +492,7 @@ module cfm_tb;
         bist_rise_time = core_edge_time;
       end
     end
+    if (ready_before && s_axis_tready === 1'b0) ready_falls++;
     ready_before = (s_axis_tready === 1'b1);
   end
 
@@ -481,6 +504,7 @@ module cfm_tb;
 
   tap_state_t tap_state = TLR;
   bit tap_known = 0;
+  realtime por_release_time = 0;
   logic [3:0] tap_instruction = IR_BYPASS;
   realtime idle_entry_time = 0;
   int idle_entry_cycle = 0;
@@ -540,6 +564,40 @@ module cfm_tb;
     apb_presetn = 1'b1;
   endtask
 
+  // The TAP stays in Test-Logic-Reset through the first two TCK edges after por_n
+  task automatic por_assert();
+    @(negedge tap_tck);
+    #(7.0);
+    por_n = 1'b0;
+    tap_known = 0;
+  endtask
+
+  task automatic por_release();
+    @(negedge tap_tck);
+    #(7.0);
+    por_n = 1'b1;
+    tap_known = 1;
+    tap_state = TLR;
+    tap_instruction = IR_BYPASS;
+    por_release_time = $realtime;
+  endtask
+
+  // TMS low, high, low from the first edges after por_n. A TAP that left
+  // Test-Logic-Reset before the third edge ends up in Capture-DR instead of
+  // Run-Test/Idle, and the scan that follows goes wrong.
+  task automatic release_steps();
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    if (tap_state != RTI) fail("bench: TAP model not in Run-Test/Idle after por_n");
+  endtask
+
+  task automatic restart_core();
+    core_reset_pulse(20);
+    wait_intake_open();
+    wait_core_ready();
+  endtask
+
   // Every reset at once, then the sweep
   task automatic start_up();
     core_rst_n = 1'b0;
@@ -550,6 +608,7 @@ module cfm_tb;
     por_n = 1'b1;
     tap_state = TLR;
     tap_known = 1;
+    por_release_time = $realtime;
     #(13.1);
     apb_presetn = 1'b1;
     #(21.7);
@@ -601,6 +660,12 @@ module cfm_tb;
     logic error;
     apb_access(1'b1, address, data, ignored, error);
     if (error !== 1'b0) fail($sformatf("PSLVERR on a write of %08h to %03h", data, address));
+    case (address[11:2])
+      LIMIT_X_ADDR[11:2]: programmed_limit_x = data[10:0];
+      LIMIT_Y_ADDR[11:2]: programmed_limit_y = data[10:0];
+      AGREE_ADDR[11:2]: programmed_agree = data[10:0];
+      default: ;
+    endcase
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected);
@@ -632,11 +697,6 @@ module cfm_tb;
   //--------------------------------------------------------------------------
   // Configuration, sent ahead of the frame that uses it
 
-  logic [10:0] programmed_limit_x = LIMIT_X_DEFAULT;
-  logic [10:0] programmed_limit_y = LIMIT_Y_DEFAULT;
-  logic [10:0] programmed_agree = AGREE_DEFAULT;
-  int apb_reset_frame = -1;
-
   task automatic wait_config_sent();
     logic [31:0] status;
     int polls;
@@ -649,20 +709,24 @@ module cfm_tb;
     end
   endtask
 
-  // The upper bits of each write are random and must be dropped
+  // The upper bits of each write are random and must be dropped. With the
+  // decoy set, a wrong value goes first and the right one right behind it,
+  // so the second send must carry the last values written.
   task automatic program_config(input logic [10:0] limit_x, input logic [10:0] limit_y, input logic [10:0] agree);
-    if (limit_x != programmed_limit_x) begin
-      apb_write(LIMIT_X_ADDR, {21'(next_random()), limit_x});
-      programmed_limit_x = limit_x;
+    bit change_x;
+    bit change_y;
+    bit change_agree;
+    change_x = (limit_x != programmed_limit_x);
+    change_y = (limit_y != programmed_limit_y);
+    change_agree = (agree != programmed_agree);
+    if (config_decoy) begin
+      if (change_x) apb_write(LIMIT_X_ADDR, {21'(next_random()), ~limit_x});
+      if (change_y) apb_write(LIMIT_Y_ADDR, {21'(next_random()), ~limit_y});
+      if (change_agree) apb_write(AGREE_ADDR, {21'(next_random()), ~agree});
     end
-    if (limit_y != programmed_limit_y) begin
-      apb_write(LIMIT_Y_ADDR, {21'(next_random()), limit_y});
-      programmed_limit_y = limit_y;
-    end
-    if (agree != programmed_agree) begin
-      apb_write(AGREE_ADDR, {21'(next_random()), agree});
-      programmed_agree = agree;
-    end
+    if (change_x) apb_write(LIMIT_X_ADDR, {21'(next_random()), limit_x});
+    if (change_y) apb_write(LIMIT_Y_ADDR, {21'(next_random()), limit_y});
+    if (change_agree) apb_write(AGREE_ADDR, {21'(next_random()), agree});
     wait_config_sent();
   endtask
 
@@ -679,14 +743,15 @@ module cfm_tb;
     limit_y = configs[3 * frame + 1][10:0];
     agree = configs[3 * frame + 2][10:0];
     if (limit_x == programmed_limit_x && limit_y == programmed_limit_y && agree == programmed_agree
-        && apb_reset_frame != frame) begin
+        && !apb_reset_before[frame]) begin
       return;
     end
     if (frame >= 2) begin
       wait_beat_accepted(frame_start_beat[frame - 1]);
       repeat (12) @(negedge core_clk);
     end
-    if (apb_reset_frame == frame) begin
+    if (apb_reset_before[frame]) begin
+      apb_reset_before[frame] = 0;
       apb_reset_in_traffic();
     end
     program_config(limit_x, limit_y, agree);
@@ -713,12 +778,6 @@ module cfm_tb;
 
   //--------------------------------------------------------------------------
   // Counter snapshots, read while traffic runs
-
-  bit poller_on = 0;
-  bit poller_active = 0;
-  int last_frame_read = 0;
-  int snapshot_stale = -1;
-  int snapshots_checked = 0;
 
   task automatic check_snapshot(output int frame);
     logic [31:0] data;
@@ -767,10 +826,17 @@ module cfm_tb;
   //--------------------------------------------------------------------------
   // Traffic
 
+  // The limits of the next frame go out right after this frame's start, and
+  // the rest of this frame waits for them, so its beats run with a new value
+  // pending. Where an APB reset is planned, traffic runs on through it instead.
   task automatic send_case(input int first, input int last, input int gap_max);
+    int frame;
     for (int index = first; index < last; index++) begin
-      if (beats[index][46]) prepare_frame(frame_of_beat[index]);
+      frame = frame_of_beat[index];
+      if (beats[index][46]) prepare_frame(frame);
+      if (index == first && frame == 0 && frame_total > 1 && !apb_reset_before[1]) prepare_frame(1);
       queue_beat(index, gap_max == 0 ? 0 : int'(next_random() % (gap_max + 1)));
+      if (beats[index][46] && frame + 1 < frame_total && !apb_reset_before[frame + 1]) prepare_frame(frame + 1);
     end
   endtask
 
@@ -865,7 +931,11 @@ module cfm_tb;
         idle_entry_time = $realtime;
         idle_entry_cycle = core_cycle;
       end
-      tap_state = tap_next(tap_state, tms);
+      if ($realtime - por_release_time < 2 * TCK_PERIOD) begin
+        tap_state = TLR;
+      end else begin
+        tap_state = tap_next(tap_state, tms);
+      end
       if (tap_state == TLR) tap_instruction = IR_BYPASS;
     end
   endtask
@@ -1114,6 +1184,400 @@ module cfm_tb;
     run_bist(12'h800, 1'b0, cycles);
   endtask
 
+  // Random output stalls, and 100 cycles with m_axis_tready low under full
+  // input, once just before a frame start and once across one
+  task automatic run_backpressure();
+    start_up();
+    load_case("workload");
+    if (frame_total < 5) fail("workload case has fewer than four frames");
+    poller_on = 1;
+    out_ready_percent = 60;
+    fork
+      run_case(0);
+      begin
+        wait_beat_accepted(frame_start_beat[3] - 24);
+        out_low_left = 100;
+        wait_beat_accepted(frame_start_beat[4] - 3);
+        out_low_left = 100;
+      end
+    join
+    out_ready_percent = 100;
+    check_last_snapshot();
+    poller_stop();
+    $display("note: at most %0d vectors were outstanding", owed_peak);
+    if (owed_peak < FIFO_DEPTH - 4) fail($sformatf("the output FIFO never came near full (%0d vectors)", owed_peak));
+  endtask
+
+  // Waits until the intake has refused a waiting beat for a while
+  task automatic wait_intake_stalled(input int cycles);
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen = accepted_total;
+    while (quiet < cycles) begin
+      @(negedge core_clk);
+      if (!offer_loaded && send_queue.size() == 0) fail("all beats were taken, so the intake never stalled");
+      if (accepted_total != seen || !offer_live) begin
+        seen = accepted_total;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // Short frames and back-to-back frame starts: at full rate, with the output
+  // stalled until the intake stops, and with random gaps and stalls
+  task automatic run_frames();
+    start_up();
+    load_case("frames");
+    poller_on = 1;
+    run_case(0);
+
+    restart_core();
+    out_low_left = 1 << 30;
+    expect_vectors(0, vector_total);
+    send_case(0, beat_total, 0);
+    wait_intake_stalled(40);
+    out_low_left = 0;
+    drain();
+
+    restart_core();
+    out_ready_percent = 50;
+    run_case(3);
+    out_ready_percent = 100;
+    poller_stop();
+    if (snapshots_checked == 0) fail("no counter snapshot was compared");
+  endtask
+
+  task automatic run_hazards();
+    start_up();
+    load_case("hazards");
+    poller_on = 1;
+    run_case(0);
+
+    restart_core();
+    out_ready_percent = 70;
+    run_case(2);
+    out_ready_percent = 100;
+    poller_stop();
+    if (snapshots_checked == 0) fail("no counter snapshot was compared");
+  endtask
+
+  // Limits written during the frame before the one that uses them, then
+  // again with a wrong value written just ahead of each right one
+  task automatic run_config();
+    start_up();
+    load_case("config");
+    poller_on = 1;
+    run_case(0);
+
+    restart_core();
+    config_decoy = 1;
+    run_case(0);
+    config_decoy = 0;
+    poller_stop();
+    if (snapshots_checked == 0) fail("no counter snapshot was compared");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] frozen [6];
+    int first;
+    int second;
+    int split;
+
+    start_up();
+
+    // Reset values, with the core ready
+    apb_expect(STATUS_ADDR, 32'h1);
+    apb_expect(LIMIT_X_ADDR, 32'h20);
+    apb_expect(LIMIT_Y_ADDR, 32'h20);
+    apb_expect(AGREE_ADDR, 32'h8);
+    apb_expect(FRAME_ADDR, 32'h0);
+    for (int index = 0; index < 6; index++) apb_expect(SIGNATURES_ADDR + 12'(4 * index), 32'h0);
+
+    // STATUS reads 0 while the core is in reset
+    core_reset_assert();
+    repeat (20) @(negedge core_clk);
+    apb_expect(STATUS_ADDR, 32'h0);
+    core_reset_release();
+    wait_intake_open();
+    wait_core_ready();
+
+    // Read and write, only bits 10:0 kept, paddr[1:0] ignored
+    apb_write(LIMIT_X_ADDR, 32'hFFFF_FFFF);
+    apb_expect(LIMIT_X_ADDR, 32'h7FF);
+    apb_write(LIMIT_Y_ADDR | 12'h3, 32'h1234_5555);
+    apb_expect(LIMIT_Y_ADDR, 32'h555);
+    apb_write(AGREE_ADDR | 12'h2, 32'h0000_02AA);
+    apb_expect(AGREE_ADDR | 12'h1, 32'h2AA);
+    apb_expect(LIMIT_X_ADDR, 32'h7FF);
+    wait_config_sent();
+
+    // Unmapped addresses and read-only registers
+    apb_expect_error(1'b0, 12'h02C);
+    apb_expect_error(1'b0, 12'h030);
+    apb_expect_error(1'b0, 12'h404);
+    apb_expect_error(1'b0, 12'hFFC);
+    apb_expect_error(1'b1, 12'h02C);
+    apb_expect_error(1'b1, 12'h404);
+    apb_expect_error(1'b1, 12'h804);
+    apb_expect_error(1'b1, STATUS_ADDR);
+    apb_expect_error(1'b1, FRAME_ADDR);
+    for (int index = 0; index < 6; index++) apb_expect_error(1'b1, SIGNATURES_ADDR + 12'(4 * index));
+    apb_expect(LIMIT_X_ADDR, 32'h7FF);
+    apb_expect(LIMIT_Y_ADDR, 32'h555);
+    apb_expect(AGREE_ADDR, 32'h2AA);
+    apb_expect(STATUS_ADDR, 32'h1);
+    apb_expect(FRAME_ADDR, 32'h0);
+    program_config(LIMIT_X_DEFAULT, LIMIT_Y_DEFAULT, AGREE_DEFAULT);
+
+    // Snapshots of short frames: FRAME freezes the counters until its next read
+    load_case("frames");
+    split = frame_start_beat[frame_total / 2];
+    expect_vectors(0, vector_total);
+    send_case(0, split, 0);
+    while (send_queue.size() > 0 || offer_loaded) @(negedge core_clk);
+    repeat (30) @(negedge apb_pclk);
+    check_snapshot(first);
+    if (first == 0) fail("no snapshot arrived from the first half of the frames case");
+    for (int index = 0; index < 6; index++) frozen[index] = counters[7 * first + 1 + index];
+    send_case(split, beat_total, 0);
+    drain();
+    repeat (30) @(negedge apb_pclk);
+    for (int index = 0; index < 6; index++) apb_expect(SIGNATURES_ADDR + 12'(4 * index), {8'h0, frozen[index][23:0]});
+    check_snapshot(second);
+    if (second <= first) fail($sformatf("FRAME still reads %0d after more frames", second));
+    if (snapshots_checked < 2) fail("the frozen counters were not compared twice");
+
+    // An access caught by the APB reset waits and completes on the defaults
+    fork
+      apb_read(LIMIT_X_ADDR, data);
+      begin
+        apb_reset_assert();
+        repeat (6) @(negedge apb_pclk);
+        apb_reset_release();
+      end
+    join
+    if (data !== 32'h20) fail($sformatf("read across the APB reset gave %08h", data));
+
+    // A write caught by the reset takes effect after it
+    apb_write(LIMIT_Y_ADDR, 32'h0CD);
+    fork
+      apb_write(AGREE_ADDR, 32'h0B7);
+      begin
+        apb_reset_assert();
+        repeat (6) @(negedge apb_pclk);
+        apb_reset_release();
+      end
+    join
+    apb_expect(AGREE_ADDR, 32'h0B7);
+    apb_expect(LIMIT_Y_ADDR, 32'h20);
+
+    // A write in the first cycle after the reset ends
+    apb_reset_assert();
+    repeat (4) @(negedge apb_pclk);
+    apb_reset_release();
+    apb_write(LIMIT_X_ADDR, 32'h0EE);
+    apb_expect(LIMIT_X_ADDR, 32'h0EE);
+    apb_expect(LIMIT_Y_ADDR, 32'h20);
+    apb_expect(AGREE_ADDR, 32'h8);
+    apb_expect(FRAME_ADDR, 32'h0);
+    for (int index = 0; index < 6; index++) apb_expect(SIGNATURES_ADDR + 12'(4 * index), 32'h0);
+    wait_core_ready();
+  endtask
+
+  // Moves the TAP from Run-Test/Idle to a state in the middle of a scan
+  task automatic tap_walk(input tap_state_t target);
+    case (target)
+      SHIFT_DR: begin tap_steps(1'b1, 1); tap_steps(1'b0, 2); end
+      PAUSE_DR: begin tap_steps(1'b1, 1); tap_steps(1'b0, 1); tap_steps(1'b1, 1); tap_steps(1'b0, 1); end
+      UPDATE_DR: begin tap_steps(1'b1, 1); tap_steps(1'b0, 1); tap_steps(1'b1, 2); end
+      SHIFT_IR: begin tap_steps(1'b1, 2); tap_steps(1'b0, 2); end
+      PAUSE_IR: begin tap_steps(1'b1, 2); tap_steps(1'b0, 1); tap_steps(1'b1, 1); tap_steps(1'b0, 1); end
+      default: fail("bench: no walk to that state");
+    endcase
+    if (tap_state != target) fail("bench: TAP walk went astray");
+  endtask
+
+  task automatic run_tap();
+    logic [13:0] status;
+    logic [63:0] scratch;
+    logic [3:0] codes [6];
+    tap_state_t starts [5];
+    int falls;
+
+    start_up();
+    tap_reset();
+    check_bypass("BYPASS after Test-Logic-Reset");
+    tap_load(IR_BYPASS);
+    check_bypass("BYPASS");
+    codes = '{4'b0000, 4'b0001, 4'b0011, 4'b0110, 4'b1010, 4'b1110};
+    foreach (codes[index]) begin
+      tap_load(codes[index]);
+      check_bypass($sformatf("unlisted code %b", codes[index]));
+    end
+
+    tap_load(IR_BIST_STATUS);
+    check_status_length("BIST_STATUS before any BIST", status);
+    if (status !== '0) fail($sformatf("BIST_STATUS %b before any BIST", status));
+
+    // Test-Logic-Reset by five TMS-high edges from states inside scans
+    starts = '{SHIFT_DR, PAUSE_DR, UPDATE_DR, SHIFT_IR, PAUSE_IR};
+    foreach (starts[index]) begin
+      tap_load(IR_BIST_STATUS);
+      tap_walk(starts[index]);
+      tap_reset();
+      check_bypass($sformatf("BYPASS after Test-Logic-Reset from %s", starts[index].name()));
+    end
+
+    // A core reset leaves the instruction alone
+    tap_load(IR_BIST_STATUS);
+    core_reset_pulse(20);
+    check_status_length("BIST_STATUS across a core reset", status);
+    wait_intake_open();
+    wait_core_ready();
+
+    // por_n resets the TAP and TDO stays low meanwhile
+    tap_load(IR_BIST_STATUS);
+    tap_walk(SHIFT_DR);
+    por_assert();
+    tap_steps(1'b0, 8);
+    por_release();
+    release_steps();
+    check_bypass("BYPASS after por_n in mid-scan");
+
+    // BIST_START takes effect on entering Run-Test/Idle from Update-DR too
+    tap_load(IR_BIST_START);
+    falls = ready_falls;
+    repeat (400) @(negedge core_clk);
+    if (ready_falls != falls + 1) fail("BIST_START did not start exactly one BIST from Update-IR");
+    wait_core_ready();
+    falls = ready_falls;
+    tap_dr(1, '0, scratch);
+    repeat (400) @(negedge core_clk);
+    if (ready_falls != falls + 1) fail("BIST_START did not start a BIST from Update-DR");
+    read_bist_status(status);
+    while (!status[0]) read_bist_status(status);
+    if (status !== 14'b01) fail($sformatf("BIST_STATUS %b after a BIST from Update-DR", status));
+
+    if (tdo_changes < 20) fail("tap_tdo hardly changed, so its edges were not checked");
+    wait_core_ready();
+  endtask
+
+  // Frames of the config case where an APB reset shows: one whose new limits
+  // are written in the first cycles after the reset, and one back to the
+  // defaults, which only the send after the reset gives the core
+  task automatic plan_apb_resets();
+    int write_frame;
+    int resend_frame;
+    logic [32:0] previous;
+    logic [32:0] current;
+    logic [32:0] defaults;
+    write_frame = -1;
+    resend_frame = -1;
+    defaults = {LIMIT_X_DEFAULT, LIMIT_Y_DEFAULT, AGREE_DEFAULT};
+    for (int frame = 2; frame < frame_total; frame++) begin
+      previous = {configs[3 * frame - 3][10:0], configs[3 * frame - 2][10:0], configs[3 * frame - 1][10:0]};
+      current = {configs[3 * frame][10:0], configs[3 * frame + 1][10:0], configs[3 * frame + 2][10:0]};
+      if (write_frame < 0 && current != previous && current != defaults) write_frame = frame;
+      if (resend_frame < 0 && current != previous && current == defaults) resend_frame = frame;
+    end
+    if (write_frame < 0 || resend_frame < 0) fail("config case has no frame that shows an APB reset");
+    apb_reset_before[write_frame] = 1;
+    apb_reset_before[resend_frame] = 1;
+    $display("note: APB resets before the limits of frames %0d and %0d", write_frame, resend_frame);
+  endtask
+
+  task automatic run_resets();
+    logic [13:0] status;
+    logic [31:0] data;
+    int falls;
+    int polls;
+
+    start_up();
+    load_case("resets");
+    poller_on = 1;
+    tap_reset();
+    tap_load(IR_BIST_STATUS);
+
+    // Core reset alone in mid-traffic, the case's first beat offered through it
+    expect_vectors(0, vector_total);
+    send_case(0, beat_total, 3);
+    wait_beat_accepted(beat_total / 2);
+    core_reset_assert();
+    expect_vectors(0, vector_total);
+    send_case(0, beat_total, 0);
+    repeat (12) @(negedge core_clk);
+    apb_read(STATUS_ADDR, data);
+    if (data[0] !== 1'b0) fail($sformatf("STATUS %08h during the core reset", data));
+    check_status_length("BIST_STATUS during a core reset", status);
+    core_reset_release();
+    drain();
+    wait_core_ready();
+
+    // APB reset alone in mid-traffic: the core runs on and gets the limits again
+    restart_core();
+    load_case("config");
+    plan_apb_resets();
+    run_case(0);
+
+    // por_n alone in mid-traffic
+    restart_core();
+    load_case("resets");
+    expect_vectors(0, vector_total);
+    send_case(0, beat_total, 4);
+    wait_beat_accepted(3);
+    por_assert();
+    tap_steps(1'b0, 6);
+    por_release();
+    release_steps();
+    check_bypass("BYPASS after por_n in traffic");
+    drain();
+    apb_expect(LIMIT_X_ADDR, 32'h20);
+
+    // BIST_START during a core reset runs once, after that reset's sweep
+    core_reset_assert();
+    tap_load(IR_BIST_START);
+    tap_load(IR_BIST_STATUS);
+    repeat (20) @(negedge core_clk);
+    falls = ready_falls;
+    core_reset_release();
+    polls = 0;
+    do begin
+      read_bist_status(status);
+      polls++;
+      if (polls > 800) fail($sformatf("BIST requested during the core reset never finished (%b)", status));
+    end while (!status[0]);
+    if (status !== 14'b01) fail($sformatf("BIST_STATUS %b after the BIST requested in the core reset", status));
+    wait_core_ready();
+    falls = ready_falls;
+    repeat (7000) @(negedge core_clk);
+    if (ready_falls != falls) fail("a BIST requested during a core reset ran twice");
+
+    // A core reset stops a running BIST, and its request is not run again
+    tap_load(IR_BIST_START);
+    polls = 0;
+    do begin
+      read_bist_status(status);
+      polls++;
+      if (polls > 20) fail("BIST did not start");
+    end while (!status[1]);
+    core_reset_pulse(20);
+    wait_intake_open();
+    falls = ready_falls;
+    for (int index = 0; index < 3; index++) begin
+      read_bist_status(status);
+      if (status !== '0) fail($sformatf("BIST_STATUS %b after a core reset stopped the BIST", status));
+    end
+    repeat (7000) @(negedge core_clk);
+    if (ready_falls != falls) fail("a BIST stopped by a core reset ran again");
+    wait_core_ready();
+    poller_stop();
+    if (snapshots_checked == 0) fail("no counter snapshot was compared");
+  endtask
+
   //--------------------------------------------------------------------------
 
   initial begin
@@ -1125,6 +1589,13 @@ module cfm_tb;
     if (test_name == "workload") run_workload();
     else if (test_name == "bist") run_bist_test();
     else if (test_name == "bist_fault") run_bist_fault();
+    else if (test_name == "backpressure") run_backpressure();
+    else if (test_name == "frames") run_frames();
+    else if (test_name == "hazards") run_hazards();
+    else if (test_name == "config") run_config();
+    else if (test_name == "apb") run_apb();
+    else if (test_name == "tap") run_tap();
+    else if (test_name == "resets") run_resets();
     else fail($sformatf("unknown test %s", test_name));
 
     if (!failed) $display("BENCH PASS");
