@@ -70,7 +70,7 @@ set row_y(5) [expr {$row_y(6) + $macro_height + $channel}]
 set row_y(4) [expr {$row_y(5) + $macro_height + $seam}]
 set row_y(3) [expr {$row_y(4) + $macro_height + $channel}]
 set row_y(2) [expr {$row_y(3) + $macro_height + $seam}]
-set row_y(1) [expr {$row_y(2) + $macro_height + $channel}]
+set row_y(1) [expr {$core_y1 - $macro_height}]
 
 set plan [list \
   1 R0 [dict get $table_macros a0] [dict get $table_macros a1] \
