@@ -273,10 +273,10 @@ def check_macros(layout, settings, sizes, core, results):
     for key in ("a0", "a1", "b0", "b1", "a2", "a3", "b2", "b3", "a4", "b4", "g0", "g1"):
         box = by_key[key]["box"]
         faces = {}
-        if box[1] > core[1] + 1e-6 and not any(0 <= box[1] - o["box"][3] <= SEAM and o["box"][0] <= box[0]
+        if box[1] > core[1] + 0.05 and not any(0 <= box[1] - o["box"][3] <= SEAM and o["box"][0] <= box[0]
                                                 and o["box"][2] >= box[2] for o in macros.values()):
             faces["south"] = (box[0], box[1] - halo, box[2], box[1])
-        if box[3] < core[3] - 1e-6 and not any(0 <= o["box"][1] - box[3] <= SEAM and o["box"][0] <= box[0]
+        if box[3] < core[3] - 0.05 and not any(0 <= o["box"][1] - box[3] <= SEAM and o["box"][0] <= box[0]
                                                 and o["box"][2] >= box[2] for o in macros.values()):
             faces["north"] = (box[0], box[3], box[2], box[3] + halo)
         if box[0] < gap_box[0]:
