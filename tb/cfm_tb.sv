@@ -143,12 +143,11 @@ module cfm_tb;
   // Failure and randomness
   bit failed = 0;
 
-  // The caller never resumes, so nothing after a failure can print a pass
+  // The run ends with this time step, and no pass is printed after a failure
   task automatic fail(input string reason);
     if (!failed) $display("BENCH FAIL at %0.3f ns (test %s): %s", $realtime, test_name, reason);
     failed = 1;
     $finish(0);
-    forever #1000;
   endtask
 
   function automatic int unsigned next_random();
@@ -234,6 +233,8 @@ module cfm_tb;
       frame_of_beat[index] = frame;
       makes_vector[index] = 1'b0;
     end
+    foreach (apb_reset_before[index]) apb_reset_before[index] = 1'b0;
+    accepted_beat_index = -1;
     if (frame + 1 != frame_total) begin
       fail($sformatf("case %s: %0d frame starts but %0d configuration lines", name, frame, frame_total));
     end
@@ -337,6 +338,7 @@ module cfm_tb;
     send_queue.delete();
     offer_loaded = 0;
     offer_live = 0;
+    accepted_beat_index = -1;
   endtask
 
   task automatic queue_beat(input int index, input int gap);
@@ -623,28 +625,50 @@ module cfm_tb;
   //--------------------------------------------------------------------------
   // APB master, on falling edges of apb_pclk
 
+  // One process makes every access, so each task that asks for one stays small
   bit apb_busy = 0;
+  bit apb_go = 0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_response_data;
+  logic apb_response_error;
+
+  initial begin
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_go) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_write ? apb_request_data : next_random();
+        @(negedge apb_pclk);
+        apb_penable = 1'b1;
+        while (apb_pready !== 1'b1) @(negedge apb_pclk);
+        apb_response_data = apb_prdata;
+        apb_response_error = apb_pslverr;
+        @(negedge apb_pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'(next_random());
+        apb_paddr = 12'(next_random());
+        apb_go = 0;
+      end
+    end
+  end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     while (apb_busy) @(negedge apb_pclk);
     apb_busy = 1;
-    @(negedge apb_pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? data : next_random();
-    @(negedge apb_pclk);
-    apb_penable = 1'b1;
-    while (apb_pready !== 1'b1) @(negedge apb_pclk);
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    @(negedge apb_pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'(next_random());
-    apb_paddr = 12'(next_random());
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_go = 1;
+    wait (!apb_go);
+    read_data = apb_response_data;
+    error = apb_response_error;
     apb_busy = 0;
   endtask
 
@@ -734,27 +758,37 @@ module cfm_tb;
     while (accepted_beat_index < index) @(negedge core_clk);
   endtask
 
-  // A new setting may go out only once the previous frame start has taken the last one
+  // A new setting may go out only once the previous frame start has taken
+  // the last one. One process does this work for every caller.
+  bit config_go = 0;
+  int config_frame;
+
+  initial begin
+    int frame;
+    forever begin
+      wait (config_go);
+      frame = config_frame;
+      if (frame >= 2) begin
+        wait_beat_accepted(frame_start_beat[frame - 1]);
+        repeat (12) @(negedge core_clk);
+      end
+      if (apb_reset_before[frame]) begin
+        apb_reset_before[frame] = 0;
+        apb_reset_in_traffic();
+      end
+      program_config(configs[3 * frame][10:0], configs[3 * frame + 1][10:0], configs[3 * frame + 2][10:0]);
+      config_go = 0;
+    end
+  end
+
   task automatic prepare_frame(input int frame);
-    logic [10:0] limit_x;
-    logic [10:0] limit_y;
-    logic [10:0] agree;
-    limit_x = configs[3 * frame][10:0];
-    limit_y = configs[3 * frame + 1][10:0];
-    agree = configs[3 * frame + 2][10:0];
-    if (limit_x == programmed_limit_x && limit_y == programmed_limit_y && agree == programmed_agree
-        && !apb_reset_before[frame]) begin
+    if (configs[3 * frame][10:0] == programmed_limit_x && configs[3 * frame + 1][10:0] == programmed_limit_y
+        && configs[3 * frame + 2][10:0] == programmed_agree && !apb_reset_before[frame]) begin
       return;
     end
-    if (frame >= 2) begin
-      wait_beat_accepted(frame_start_beat[frame - 1]);
-      repeat (12) @(negedge core_clk);
-    end
-    if (apb_reset_before[frame]) begin
-      apb_reset_before[frame] = 0;
-      apb_reset_in_traffic();
-    end
-    program_config(limit_x, limit_y, agree);
+    config_frame = frame;
+    config_go = 1;
+    wait (!config_go);
   endtask
 
   // APB reset in mid-traffic, with one access caught by it. The access waits
@@ -880,12 +914,16 @@ module cfm_tb;
     drain();
   endtask
 
-  // The last snapshot must be the last closed frame once traffic has stopped
-  task automatic check_last_snapshot();
+  // Frames of more than about 30 cycles are never skipped, so after long
+  // frames the last snapshot is that of the last closed frame
+  task automatic check_last_snapshot(input bit long_frames);
     int frame;
     repeat (60) @(negedge apb_pclk);
     check_snapshot(frame);
-    if (frame != frame_total - 2) fail($sformatf("FRAME reads %0d after traffic, expected %0d", frame, frame_total - 2));
+    if (long_frames && frame != frame_total - 2) begin
+      fail($sformatf("FRAME reads %0d after traffic, expected %0d", frame, frame_total - 2));
+    end
+    if (snapshots_checked == 0) fail("no counter snapshot was compared");
   endtask
 
   //--------------------------------------------------------------------------
@@ -912,7 +950,8 @@ module cfm_tb;
     endcase
   endfunction
 
-  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+  // One step of TCK: TMS and TDI change on the falling edge, TDO is read on the rising edge
+  task automatic tap_edge(input bit tms, input bit tdi, output bit tdo);
     @(negedge tap_tck);
     tap_tms = tms;
     tap_tdi = tdi;
@@ -940,9 +979,59 @@ module cfm_tb;
     end
   endtask
 
-  task automatic tap_steps(input bit tms, input int count);
+  // One process drives TCK steps and whole scans, so the tasks that ask for
+  // them stay small. A scan starts and ends in Run-Test/Idle.
+  typedef enum logic [1:0] {TAP_STEPS, TAP_IR, TAP_DR} tap_job_t;
+
+  bit tap_go = 0;
+  tap_job_t tap_job;
+  bit tap_job_tms;
+  int tap_job_length;
+  logic [63:0] tap_job_in;
+  logic [63:0] tap_job_out;
+
+  initial begin
     bit tdo;
-    repeat (count) tap_step(tms, next_random(), tdo);
+    forever begin
+      wait (tap_go);
+      case (tap_job)
+        TAP_STEPS: begin
+          repeat (tap_job_length) tap_edge(tap_job_tms, 1'(next_random()), tdo);
+        end
+        default: begin
+          if (tap_state != RTI) fail($sformatf("bench: scan from %s", tap_state.name()));
+          tap_edge(1'b1, 1'(next_random()), tdo);
+          if (tap_job == TAP_IR) tap_edge(1'b1, 1'(next_random()), tdo);
+          tap_edge(1'b0, 1'(next_random()), tdo);
+          tap_edge(1'b0, 1'(next_random()), tdo);
+          tap_job_out = '0;
+          for (int index = 0; index < tap_job_length; index++) begin
+            tap_edge(index == tap_job_length - 1, tap_job_in[index], tdo);
+            tap_job_out[index] = tdo;
+          end
+          tap_edge(1'b1, 1'(next_random()), tdo);
+          if (tap_job == TAP_IR) tap_instruction = tap_job_in[3:0];
+          tap_edge(1'b0, 1'(next_random()), tdo);
+        end
+      endcase
+      tap_go = 0;
+    end
+  end
+
+  task automatic tap_run(input tap_job_t job, input bit tms, input int length, input logic [63:0] data_in,
+                         output logic [63:0] data_out);
+    tap_job = job;
+    tap_job_tms = tms;
+    tap_job_length = length;
+    tap_job_in = data_in;
+    tap_go = 1;
+    wait (!tap_go);
+    data_out = tap_job_out;
+  endtask
+
+  task automatic tap_steps(input bit tms, input int count);
+    logic [63:0] ignored;
+    tap_run(TAP_STEPS, tms, count, '0, ignored);
   endtask
 
   // Five TMS-high edges reach Test-Logic-Reset from any state
@@ -953,17 +1042,9 @@ module cfm_tb;
   endtask
 
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
-    bit tdo;
-    if (tap_state != RTI) fail($sformatf("bench: IR scan from %s", tap_state.name()));
-    tap_steps(1'b1, 2);
-    tap_steps(1'b0, 2);
-    for (int index = 0; index < 4; index++) begin
-      tap_step(index == 3, code[index], tdo);
-      captured[index] = tdo;
-    end
-    tap_steps(1'b1, 1);
-    tap_instruction = code;
-    tap_steps(1'b0, 1);
+    logic [63:0] data_out;
+    tap_run(TAP_IR, 1'b0, 4, {60'h0, code}, data_out);
+    captured = data_out[3:0];
   endtask
 
   task automatic tap_load(input logic [3:0] code);
@@ -973,17 +1054,7 @@ module cfm_tb;
   endtask
 
   task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    bit tdo;
-    if (tap_state != RTI) fail($sformatf("bench: DR scan from %s", tap_state.name()));
-    data_out = '0;
-    tap_steps(1'b1, 1);
-    tap_steps(1'b0, 2);
-    for (int index = 0; index < length; index++) begin
-      tap_step(index == length - 1, data_in[index], tdo);
-      data_out[index] = tdo;
-    end
-    tap_steps(1'b1, 1);
-    tap_steps(1'b0, 1);
+    tap_run(TAP_DR, 1'b0, length, data_in, data_out);
   endtask
 
   task automatic read_bist_status(output logic [13:0] status);
@@ -1026,7 +1097,6 @@ module cfm_tb;
   // and a second start hit the running BIST, and neither may change it.
   task automatic run_bist(input logic [11:0] expected_fail, input bit disturb, output int cycles);
     logic [13:0] status;
-    logic [31:0] register;
     int polls;
     realtime requested;
 
@@ -1129,9 +1199,8 @@ module cfm_tb;
     end
     if (measured == 0) fail("no isolated beat gave a vector, so the latency is not measured");
 
-    check_last_snapshot();
+    check_last_snapshot(1'b1);
     poller_stop();
-    if (snapshots_checked == 0) fail("no counter snapshot was compared");
     $display("note: %0d beats at full rate in %0d cycles, latency from %0d isolated beats, %0d snapshots compared", full,
              cycles, measured, snapshots_checked);
     $display("FIGURE signatures_per_kcycle %0d", rate);
@@ -1148,6 +1217,7 @@ module cfm_tb;
 
     start_up();
     tap_reset();
+    // Counted from s_axis_tready falling at the request to its rise after the sweep
     run_bist(12'h000, 1'b0, cycles);
     if (cycles > BIST_LIMIT_CYCLES) fail($sformatf("BIST took %0d cycles", cycles));
     $display("FIGURE bist_cycles %0d", cycles);
@@ -1173,7 +1243,7 @@ module cfm_tb;
     expect_vectors(made, vector_total);
     send_case(point, beat_total, 0);
     drain();
-    check_last_snapshot();
+    check_last_snapshot(1'b0);
     poller_stop();
   endtask
 
@@ -1202,7 +1272,7 @@ module cfm_tb;
       end
     join
     out_ready_percent = 100;
-    check_last_snapshot();
+    check_last_snapshot(1'b1);
     poller_stop();
     $display("note: at most %0d vectors were outstanding", owed_peak);
     if (owed_peak < FIFO_DEPTH - 4) fail($sformatf("the output FIFO never came near full (%0d vectors)", owed_peak));
@@ -1246,8 +1316,8 @@ module cfm_tb;
     out_ready_percent = 50;
     run_case(3);
     out_ready_percent = 100;
+    check_last_snapshot(1'b0);
     poller_stop();
-    if (snapshots_checked == 0) fail("no counter snapshot was compared");
   endtask
 
   task automatic run_hazards();
@@ -1260,8 +1330,8 @@ module cfm_tb;
     out_ready_percent = 70;
     run_case(2);
     out_ready_percent = 100;
+    check_last_snapshot(1'b0);
     poller_stop();
-    if (snapshots_checked == 0) fail("no counter snapshot was compared");
   endtask
 
   // Limits written during the frame before the one that uses them, then
@@ -1276,8 +1346,8 @@ module cfm_tb;
     config_decoy = 1;
     run_case(0);
     config_decoy = 0;
+    check_last_snapshot(1'b0);
     poller_stop();
-    if (snapshots_checked == 0) fail("no counter snapshot was compared");
   endtask
 
   task automatic run_apb();
@@ -1574,32 +1644,110 @@ module cfm_tb;
     repeat (7000) @(negedge core_clk);
     if (ready_falls != falls) fail("a BIST stopped by a core reset ran again");
     wait_core_ready();
+    check_last_snapshot(1'b0);
     poller_stop();
-    if (snapshots_checked == 0) fail("no counter snapshot was compared");
   endtask
 
   //--------------------------------------------------------------------------
+
+  // Each run is a process of its own, which keeps the simulator's code for each small
+  bit test_chosen = 0;
+
+  task automatic pass();
+    if (!failed) $display("BENCH PASS");
+    $finish(0);
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
     void'($value$plusargs("cases=%s", case_root));
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
+    if (!(test_name inside {"workload", "bist", "bist_fault", "backpressure", "frames", "hazards", "config", "apb", "tap",
+                            "resets"})) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    test_chosen = 1;
+  end
 
-    if (test_name == "workload") run_workload();
-    else if (test_name == "bist") run_bist_test();
-    else if (test_name == "bist_fault") run_bist_fault();
-    else if (test_name == "backpressure") run_backpressure();
-    else if (test_name == "frames") run_frames();
-    else if (test_name == "hazards") run_hazards();
-    else if (test_name == "config") run_config();
-    else if (test_name == "apb") run_apb();
-    else if (test_name == "tap") run_tap();
-    else if (test_name == "resets") run_resets();
-    else fail($sformatf("unknown test %s", test_name));
+  initial begin
+    wait (test_chosen);
+    if (test_name == "workload") begin
+      run_workload();
+      pass();
+    end
+  end
 
-    if (!failed) $display("BENCH PASS");
-    $finish(0);
+  initial begin
+    wait (test_chosen);
+    if (test_name == "bist") begin
+      run_bist_test();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "bist_fault") begin
+      run_bist_fault();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "frames") begin
+      run_frames();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "hazards") begin
+      run_hazards();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "config") begin
+      run_config();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "apb") begin
+      run_apb();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "tap") begin
+      run_tap();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "resets") begin
+      run_resets();
+      pass();
+    end
   end
 
 endmodule
