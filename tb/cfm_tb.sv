@@ -950,7 +950,7 @@ module cfm_tb;
     endcase
   endfunction
 
-  // One step of TCK: TMS and TDI change on the falling edge, TDO is read on the rising edge
+  // One step of TCK
   task automatic tap_edge(input bit tms, input bit tdi, output bit tdo);
     @(negedge tap_tck);
     tap_tms = tms;
@@ -1591,7 +1591,7 @@ module cfm_tb;
     restart_core();
     load_case("config");
     plan_apb_resets();
-    run_case(0);
+    run_case(4);
 
     // por_n alone in mid-traffic
     restart_core();
