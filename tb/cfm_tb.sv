@@ -294,6 +294,9 @@ module cfm_tb;
   int first_offer_cycle = 0;
   bit first_offer_seen = 0;
   int accept_cycle_of_beat [MAX_BEATS];
+  int offer_cycle_of_beat [MAX_BEATS];
+  int wait_cycles = 0;
+  int longest_wait = 0;
   int owed = 0;
   int owed_peak = 0;
 
@@ -308,6 +311,10 @@ module cfm_tb;
       end
       offer_live = 0;
       offer_loaded = 0;
+      wait_cycles = 0;
+    end else if (offer_live) begin
+      wait_cycles++;
+      if (wait_cycles > longest_wait) longest_wait = wait_cycles;
     end
 
     if (!offer_loaded && send_queue.size() > 0) begin
@@ -320,6 +327,7 @@ module cfm_tb;
         offer_gap--;
       end else begin
         offer_live = 1;
+        if (offer_item.index >= 0) offer_cycle_of_beat[offer_item.index] = core_cycle + 1;
         if (!first_offer_seen) begin
           first_offer_seen = 1;
           first_offer_cycle = core_cycle + 1;
@@ -638,6 +646,7 @@ module cfm_tb;
     forever begin
       @(negedge apb_pclk);
       if (apb_go) begin
+        if (apb_presetn === 1'b1 && apb_pready !== 1'b0) fail("apb_pready high with no access");
         apb_psel = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite = apb_request_write;
@@ -649,6 +658,7 @@ module cfm_tb;
         apb_response_data = apb_prdata;
         apb_response_error = apb_pslverr;
         @(negedge apb_pclk);
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready still high after the access to %03h ended", apb_request_address));
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = 1'(next_random());
@@ -1170,10 +1180,12 @@ module cfm_tb;
     full = beat_total - TAIL;
     expect_vectors(0, vector_total);
     first_offer_seen = 0;
+    longest_wait = 0;
     send_case(0, full, 0);
     wait_beat_accepted(full - 1);
     cycles = accept_cycle_of_beat[full - 1] - first_offer_cycle + 1;
     rate = (full * 1000) / cycles;
+    if (longest_wait > 6) fail($sformatf("a beat waited %0d cycles at full rate, the frame-start hold allows 6", longest_wait));
 
     for (int index = full; index < beat_total; index++) begin
       if (beats[index][46]) prepare_frame(frame_of_beat[index]);
@@ -1192,12 +1204,18 @@ module cfm_tb;
           vector = vector_cycles[position];
         end
       end
+      if (accept_cycle_of_beat[index] != offer_cycle_of_beat[index]) fail($sformatf("isolated beat %0d had to wait", index));
       if (count == 1) begin
         measured++;
+        if (vector - accept_cycle_of_beat[index] - 1 != 7) begin
+          fail($sformatf("isolated beat %0d gave its vector after %0d cycles, expected 7", index,
+                         vector - accept_cycle_of_beat[index] - 1));
+        end
         if (vector - accept_cycle_of_beat[index] - 1 > latency) latency = vector - accept_cycle_of_beat[index] - 1;
       end
     end
     if (measured == 0) fail("no isolated beat gave a vector, so the latency is not measured");
+    if (rate < 997) fail($sformatf("%0d signatures per 1,000 cycles at full rate, expected at least 997", rate));
 
     check_last_snapshot(1'b1);
     poller_stop();
