@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 proc net_terminals {net} {
   set terminals {}
   foreach iterm [$net getITerms] {
-    lappend terminals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    set inst [$iterm getInst]
+    lappend terminals [$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]
   }
   foreach bterm [$net getBTerms] {
     lappend terminals [$bterm getName]
