@@ -84,7 +84,7 @@ final: route
 # A scripted change on the routed database: make eco ECO_EDITS=FILE
 eco: final
 	@test -f "$(ECO_EDITS)" || { echo "ECO_EDITS names no file of edits"; exit 1; }
-	ECO_EDITS=$(abspath $(ECO_EDITS)) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_EDITS=$(abspath $(ECO_EDITS))
 
 # Placed design as DEF, for the checks, the pictures and early sign-off
 $(FLOW_WORK)/results/placed.def: $(FLOW_RESULTS)/3_place.odb
