@@ -1,5 +1,8 @@
 # Layout flow: OpenROAD-flow-scripts run by laypnr on the synthesis netlist
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cfm/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cfm/base
