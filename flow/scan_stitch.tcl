@@ -267,6 +267,19 @@ foreach chain_cells $ordered {
     $in_bterm connect $previous_net
   }
 
+  # Scan-in buffer at the pin, so the port drives one cell
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buf_$chain"]
+  set in_buffered [odb::dbNet_create $block "scan_in_buf_${chain}_x"]
+  [$in_buffer findITerm A] connect $previous_net
+  [$in_buffer findITerm X] connect $in_buffered
+  set pin_box [$in_bterm getBBox]
+  set core_box [$block getCoreArea]
+  set pin_x [expr {max([$pin_box xMin], [$core_box xMin])}]
+  set pin_y [expr {max([$pin_box yMin], [$core_box yMin])}]
+  $in_buffer setLocation $pin_x $pin_y
+  $in_buffer setPlacementStatus PLACED
+  set previous_net $in_buffered
+
   set previous_inst NULL
   set previous_domain ""
   set position 0

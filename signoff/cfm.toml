@@ -36,6 +36,18 @@ max_slew_ns = 2.5074
 max_delay_ns = 40.0
 
 # Handshake and status bits, each through its own cfm_sync pair
+# The intake registers and the ready flop hang on an early branch of the core_clk tree, because the
+# feature port's budgets count from the clock pin and ready must leave the block within 2.98 ns of it
+[[timing.offset]]
+name = ["u_core.u_intake.s0_beat*", "u_core.u_intake.s0_valid*", "u_core.u_intake.s_axis_tready*"]
+reason = "clocked early on purpose so that the feature port meets its budgets counted from the clock pin"
+
+# The chip feeds each rail at five taps on TopMetal1, at a quarter, three quarters and the middle of
+# the die, each VSS tap on the strap beside its VDD tap
+[power]
+sources.VDD = [["TopMetal1", 660.16, 432.81], ["TopMetal1", 1945.36, 432.81], ["TopMetal1", 1264.96, 865.62], ["TopMetal1", 660.16, 1298.43], ["TopMetal1", 1945.36, 1298.43]]
+sources.VSS = [["TopMetal1", 672.16, 432.81], ["TopMetal1", 1957.36, 432.81], ["TopMetal1", 1276.96, 865.62], ["TopMetal1", 672.16, 1298.43], ["TopMetal1", 1957.36, 1298.43]]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cfg_request", "u_cfg_receiver.cfg_acknowledge", "u_snapshot_sender.snap_request", "u_apb_regs.snap_acknowledge", "u_core.u_sweep.core_ready"]
