@@ -49,7 +49,7 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture
+.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture eqcheck-placed
 
 # The flow reads the constraints once, when it loads the netlist, so a
 # change to either starts it from there
@@ -109,6 +109,15 @@ place-check: place $(FLOW_WORK)/results/placed.def
 check-floorplan: $(FLOW_WORK)/results/placed.def
 	python3 $(ROOT)/scripts/check_floorplan.py $< --config $(ROOT)/flow/config.mk \
 	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+# Placed netlist, scan included, for equivalence with the RTL
+$(FLOW_WORK)/results/placed.v: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
+	  NETLIST_DB=$< NETLIST_OUT=$@ > /dev/null
+	test -s $@
+
+eqcheck-placed: $(FLOW_WORK)/results/placed.v
+	$(MAKE) --no-print-directory eqcheck NETLIST=$<
 
 # Placed layout pictures
 layout-picture: $(FLOW_WORK)/results/placed.def
