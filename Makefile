@@ -21,3 +21,7 @@ cases:
 -include tools/synth.mk
 -include tools/flow.mk
 -include tools/test.mk
+
+# Continuous integration: function checks, flow through global placement, equivalence and early sign-off
+ci:
+	bash scripts/ci.sh

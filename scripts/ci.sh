@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Steps of continuous integration, each judged on its exit status
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# Function: lock, design rules, testbench, mutants and coverage on the RTL
+step function signoff run signoff/cfm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-function
+
+# Layout through global placement and scan stitching, with its own checks
+step synthesis make synth
+step placement make place-check
+
+# Equivalence of the placed netlist with the RTL
+step equivalence make eqcheck-placed
+
+# Constraints and taps on the placed design
+step early make early DEF=build/flow/results/placed.def
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
