@@ -371,15 +371,17 @@ def frames(ways, seed):
     return case
 
 
-# The configuration changes from frame to frame
+# The configuration changes from frame to frame. AGREE 4 follows a frame that leaves a vector in
+# the cell, so its agreement edges meet the filter with AGREE bit 3 clear.
 def config(ways, seed):
     case = Case("config", ways, seed)
-    settings = [(32, 32, 8), (16, 6, 3), (5, 24, 12), (0, 0, 0), (2047, 2047, 2047), (32, 32, 8)]
+    settings = [(32, 32, 8), (16, 6, 3), (5, 24, 12), (0, 0, 0), (2047, 2047, 2047), (20, 12, 4), (32, 32, 8)]
     cell = (20, 6)
     cell_index = cell_of(*spot(*cell))
     base = (5, -3)
     steady = None
     probes = []
+    filtered = []
 
     def plan(limit_x, limit_y, agree, prediction):
         offsets = [(limit_x, 0), (limit_x + 1, 0), (-limit_x, 0), (-limit_x - 1, 0),
@@ -390,13 +392,22 @@ def config(ways, seed):
             at = spot(*cell, -30 + 5 * index, -60 + 9 * index)
             entry = minus(at, plus(prediction, offset))
             if 0 <= entry[0] < 2048 and 0 <= entry[1] < 2048:
-                chosen.append((case.signature(), at, entry))
+                chosen.append((case.signature(), at, entry, offset))
         return chosen
 
     for frame, setting in enumerate(settings, start=1):
         case.new_frame()
-        for signature, at, _ in probes:
-            case.send(signature, at)
+        limit_x, limit_y, agree = setting
+        for signature, at, _, offset in probes:
+            outcome = case.send(signature, at)
+
+            # Agreement edges inside the window, against the cell's vector
+            distance = max(abs(offset[0]), abs(offset[1]))
+            inside = abs(offset[0]) <= limit_x and abs(offset[1]) <= limit_y
+            if outcome.grid_valid and inside and 0 in offset and distance in (agree, agree + 1):
+                kind = "vector" if distance == agree else "reject"
+                case.expect(outcome, kind, what=f"agreement edge {offset} in frame {frame}")
+                filtered.append(agree)
         if steady is not None:
             signature, at, motion = steady
             outcome = case.send(signature, at)
@@ -407,7 +418,7 @@ def config(ways, seed):
             prediction = case.next_grid(cell_index)
             following = settings[frame]
             probes = plan(*following, prediction)
-            for signature, _, entry in probes:
+            for signature, _, entry, _ in probes:
                 case.send(signature, entry)
             case.configure(*following)
             motion = prediction if prediction != (0, 0) else base
@@ -415,6 +426,9 @@ def config(ways, seed):
             signature = case.signature()
             case.send(signature, minus(at, motion))
             steady = (signature, at, motion)
+
+    if not any(agree & 8 == 0 for agree in filtered):
+        raise AssertionError("config: no agreement edge was filtered with AGREE bit 3 clear")
 
     # A final frame start closes the last frame
     case.new_frame()
