@@ -1,0 +1,73 @@
+# Hand-off views of the routed block, written by laypnr from the final database
+
+.PHONY: handoff
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LAYOUT ?= $(FLOW_RESULTS)
+HANDOFF_DB = $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_SPEF = $(HANDOFF_LAYOUT)/6_final.spef
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_RUN = $(LAYPNR) -no_init -exit -threads $(THREADS)
+HANDOFF_CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func bist shift capture
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,cfm.gds cfm.lef cfm.v cfm.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),cfm_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),cfm_$(mode).sdc))
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_LAYOUT)/6_final.%:
+	@echo "$@ is missing: run make final first"; exit 1
+
+# Layout, netlist and parasitics as the flow wrote them
+$(HANDOFF)/cfm.gds: $(HANDOFF_LAYOUT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cfm.v: $(HANDOFF_LAYOUT)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cfm.spef: $(HANDOFF_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract
+$(HANDOFF)/cfm.lef: $(HANDOFF_DB) flow/abstract_lef.tcl
+	@echo "abstract: $@"
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$@ \
+	  $(HANDOFF_RUN) flow/abstract_lef.tcl > $(HANDOFF_LOGS)/cfm_lef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_lef.log; exit 1; }
+
+# Libraries of each corner. The memories' fast corner is characterized at -55 C.
+CELL_CORNER.slow := slow_1p08V_125C
+CELL_CORNER.typ := typ_1p20V_25C
+CELL_CORNER.fast := fast_1p32V_m40C
+SRAM_CORNER.slow := slow_1p08V_125C
+SRAM_CORNER.typ := typ_1p20V_25C
+SRAM_CORNER.fast := fast_1p32V_m55C
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER.$(1)).lib \
+  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_$(SRAM_CORNER.$(1)).lib)
+
+# Timing models in functional mode, one corner a session, because with several
+# corners loaded every model gets the slow clock-to-output
+$(HANDOFF)/cfm_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/timing_model.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
+	@echo "timing model, $* corner: $@"
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_LIBS="$(call corner_libs,$*)" HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(ROOT)/constraints/cfm_func.sdc HANDOFF_OUT=$@ \
+	  $(HANDOFF_RUN) flow/timing_model.tcl > $(HANDOFF_LOGS)/cfm_$*_lib.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_lib.log; exit 1; }
+
+# Flat constraints of each mode, with the port budgets resolved at the slow corner
+$(HANDOFF)/cfm_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/mode_sdc.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
+	@echo "constraints, $* mode: $@"
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_LIBS="$(call corner_libs,slow)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_SDC=$(ROOT)/constraints/cfm_$*.sdc HANDOFF_OUT=$@ \
+	  $(HANDOFF_RUN) flow/mode_sdc.tcl > $(HANDOFF_LOGS)/cfm_$*_sdc.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_sdc.log; exit 1; }
