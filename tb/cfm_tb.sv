@@ -462,19 +462,30 @@ module cfm_tb;
     end
   end
 
-  // TDO changes only on a falling edge of TCK
+  // TDO changes only on a falling edge of TCK, or on a rising edge in scan_mode
   realtime tck_fall_time = 0;
+  realtime tck_rise_time = 0;
 
   always @(negedge tap_tck) begin
     tck_fall_time = $realtime;
   end
 
+  always @(posedge tap_tck) begin
+    tck_rise_time = $realtime;
+  end
+
   int tdo_changes = 0;
+  int scan_tdo_changes = 0;
 
   always @(tap_tdo) begin
     if (checks_on && por_n === 1'b1) begin
       tdo_changes++;
-      if ($realtime - tck_fall_time > 0.001) begin
+      if (scan_mode === 1'b1) begin
+        scan_tdo_changes++;
+        if ($realtime - tck_rise_time > 0.001) begin
+          fail($sformatf("tap_tdo changed to %b away from a rising edge of tap_tck in scan_mode", tap_tdo));
+        end
+      end else if ($realtime - tck_fall_time > 0.001) begin
         fail($sformatf("tap_tdo changed to %b away from a falling edge of tap_tck", tap_tdo));
       end
     end
@@ -966,6 +977,8 @@ module cfm_tb;
     tap_tms = tms;
     tap_tdi = tdi;
     @(posedge tap_tck);
+    // In scan_mode TDO leaves a rising-edge flop, so we read it once it has settled
+    if (scan_mode) #(TCK_PERIOD / 4.0);
     tdo = tap_tdo;
     if (por_n === 1'b1 && checks_on) begin
       if ($isunknown(tap_tdo)) fail("tap_tdo is unknown");
@@ -1042,6 +1055,15 @@ module cfm_tb;
   task automatic tap_steps(input bit tms, input int count);
     logic [63:0] ignored;
     tap_run(TAP_STEPS, tms, count, '0, ignored);
+  endtask
+
+  // scan_mode moves the TDO clock mux from inverted to true TCK. We switch it while TCK is at the
+  // level that turns the switch into a falling edge of the TDO clock, so the flop sees no extra edge.
+  task automatic set_scan_mode(input bit value);
+    if (value) @(negedge tap_tck);
+    else @(posedge tap_tck);
+    #(TCK_PERIOD / 4.0);
+    scan_mode = value;
   endtask
 
   // Five TMS-high edges reach Test-Logic-Reset from any state
@@ -1550,7 +1572,20 @@ module cfm_tb;
     while (!status[0]) read_bist_status(status);
     if (status !== 14'b01) fail($sformatf("BIST_STATUS %b after a BIST from Update-DR", status));
 
+    // scan_mode with scan_en low: the resets come straight from the pins, which stay high, and the
+    // TDO flop runs on the rising edge of TCK
+    set_scan_mode(1'b1);
+    tap_load(IR_BYPASS);
+    check_bypass("BYPASS in scan_mode");
+    tap_load(IR_BIST_STATUS);
+    check_status_length("BIST_STATUS in scan_mode", status);
+    if (status !== 14'b01) fail($sformatf("BIST_STATUS %b in scan_mode", status));
+    set_scan_mode(1'b0);
+    check_status_length("BIST_STATUS after scan_mode", status);
+    if (status !== 14'b01) fail($sformatf("BIST_STATUS %b after scan_mode", status));
+
     if (tdo_changes < 20) fail("tap_tdo hardly changed, so its edges were not checked");
+    if (scan_tdo_changes < 4) fail("tap_tdo hardly changed in scan_mode, so its edges there were not checked");
     wait_core_ready();
   endtask
 
