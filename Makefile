@@ -7,7 +7,8 @@ THREADS ?= 4
 
 .PHONY: all cases sim-all synth place route final handoff signoff ci check-floorplan scan-sim reset-sim clean
 
-all: final handoff
+all: final
+	$(MAKE) --no-print-directory handoff
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -21,7 +22,9 @@ cases:
 -include tools/synth.mk
 -include tools/flow.mk
 -include tools/test.mk
+-include tools/handoff.mk
 
 # Continuous integration: function checks, flow through global placement, equivalence and early sign-off
 ci:
 	bash scripts/ci.sh
+
