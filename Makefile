@@ -28,3 +28,30 @@ cases:
 ci:
 	bash scripts/ci.sh
 
+# Sign-off from the sources: synthesis, layout to GDS and the hand-off views,
+# then the sign-off command and our own scan, reset and floorplan checks.
+# A failed build stops the build, but every check still runs, on whatever
+# layout is there, and the summary at the end lists each result.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	@status=0; results=""; \
+	step() { \
+	  echo "== make signoff: $$1"; \
+	  if "$${@:2}"; then result=pass; else result="FAIL (exit $$?)"; status=1; fi; \
+	  results+="$$(printf '%-24s %s' "$$1" "$$result")"$$'\n'; \
+	}; \
+	for target in synth final handoff; do \
+	  if [ $$status -eq 0 ]; then step "build: $$target" $(MAKE) --no-print-directory $$target; \
+	  else results+="$$(printf '%-24s %s' "build: $$target" "FAIL (not run after a failed build)")"$$'\n'; fi; \
+	done; \
+	step "signoff run" signoff run signoff/cfm.toml -j $(SIGNOFF_JOBS); \
+	step "scan shift simulation" $(MAKE) --no-print-directory scan-sim; \
+	step "reset simulation" $(MAKE) --no-print-directory reset-sim; \
+	step "scan and reset selftest" $(MAKE) --no-print-directory dft-selftest; \
+	step "floorplan of final DEF" python3 scripts/check_floorplan.py $(FLOW_WORK)/results/final.def \
+	  --config flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)); \
+	echo "== make signoff: results"; \
+	printf '%s' "$$results"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \
+	exit $$status
