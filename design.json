@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_grid_sram1",
+      "+test=bist_fault +sram_fault=u_grid_sram0 +sram_fault_value=0",
       "+test=backpressure",
       "+test=frames",
       "+test=hazards",

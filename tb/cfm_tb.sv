@@ -18,6 +18,7 @@ module cfm_tb;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_FRAMES = 2048;
   localparam int FIFO_DEPTH = 16;
+  localparam int WAYS = 5;
   localparam real TCK_PERIOD = 40.0;
   localparam int SWEEP_CYCLES = 512;
   localparam int RESET_TO_READY = SWEEP_CYCLES + 2;
@@ -1287,11 +1288,34 @@ module cfm_tb;
     poller_stop();
   endtask
 
+  function automatic bit name_holds(input string name, input string part);
+    for (int start = 0; start + part.len() <= name.len(); start++) begin
+      if (name.substr(start, start + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Fail bit of the macro that the fault model was told to break
+  task automatic faulty_macro(output int macro);
+    string name;
+    macro = -1;
+    if (!$value$plusargs("sram_fault=%s", name)) fail("bist_fault needs +sram_fault=INSTANCE");
+    if (name_holds(name, "u_grid_sram0")) macro = 2 * WAYS;
+    if (name_holds(name, "u_grid_sram1")) macro = 2 * WAYS + 1;
+    for (int way = 0; way < WAYS; way++) begin
+      if (name_holds(name, $sformatf("g_way[%0d].u_way.u_sram_a", way))) macro = way;
+      if (name_holds(name, $sformatf("g_way[%0d].u_way.u_sram_b", way))) macro = WAYS + way;
+    end
+    if (macro < 0) fail($sformatf("bench: no macro number for the fault in %s", name));
+  endtask
+
   task automatic run_bist_fault();
     int cycles;
+    int macro;
+    faulty_macro(macro);
     start_up();
     tap_reset();
-    run_bist(12'h800, 1'b0, cycles);
+    run_bist(12'(1) << macro, 1'b0, cycles);
   endtask
 
   // Random output stalls, and 100 cycles with m_axis_tready low under full

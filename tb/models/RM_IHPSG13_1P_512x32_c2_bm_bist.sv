@@ -1,4 +1,4 @@
-// Behavioural model of the 512x32 single-port SRAM macro, with an optional stuck-at fault
+// Behavioural model of the 512x32 single-port SRAM macro, with an optional stuck-at-1 or stuck-at-0 fault
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -38,8 +38,10 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   initial begin : fault_setup
     string pattern;
     string path;
+    int value;
     fault_on = 0;
     fault_value = 1;
+    if ($value$plusargs("sram_fault_value=%d", value)) fault_value = (value != 0);
     path = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", pattern)) begin
       for (int start = 0; start + pattern.len() <= path.len(); start++) begin
