@@ -364,6 +364,12 @@ def check_settings(settings, results):
                    if not problems else "; ".join(problems))
 
 
+# Timing repair after stitching adds buffers and inverter pairs on shift paths. Their polarity is
+# checked by the chain description, so here they are only followed.
+REPEATER = re.compile(r"sg13g2_(buf|dlygate|inv)")
+REPEATER_DEPTH = 32
+
+
 def check_chains(layout, results):
     components = layout["components"]
     pin_net = {}
@@ -382,8 +388,8 @@ def check_chains(layout, results):
                 found.append(inst)
             elif LOCKUP_CELL.fullmatch(master) and pin == "D":
                 found.append(inst)
-            elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and depth < 4:
-                output = pin_net.get((inst, "X"))
+            elif REPEATER.match(master) and pin == "A" and depth < REPEATER_DEPTH:
+                output = pin_net.get((inst, "Y" if master.startswith("sg13g2_inv") else "X"))
                 if output:
                     found.extend(next_cells(output, depth + 1))
         return found
@@ -393,8 +399,8 @@ def check_chains(layout, results):
             return True
         for inst, pin in layout["nets"].get(net, []):
             master = components.get(inst, {}).get("master", "")
-            if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and depth < 4:
-                output = pin_net.get((inst, "X"))
+            if REPEATER.match(master) and pin == "A" and depth < REPEATER_DEPTH:
+                output = pin_net.get((inst, "Y" if master.startswith("sg13g2_inv") else "X"))
                 if output and reaches_port(output, port, depth + 1):
                     return True
         return False
