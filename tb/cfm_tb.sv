@@ -425,6 +425,7 @@ module cfm_tb;
   bit checks_on = 0;
   bit sweep_watch = 0;
   int core_release_cycle = 0;
+  int ready_floor = RESET_TO_READY;
   bit ready_before = 0;
 
   always @(negedge core_clk) begin
@@ -444,7 +445,7 @@ module cfm_tb;
       // The intake stays closed for the sweep after a core reset
       if (sweep_watch && s_axis_tready === 1'b1) begin
         sweep_watch = 0;
-        if (core_cycle - core_release_cycle < RESET_TO_READY) begin
+        if (core_cycle - core_release_cycle < ready_floor) begin
           fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the synchronizer and the %0d-cycle sweep",
                          core_cycle - core_release_cycle, SWEEP_CYCLES));
         end
@@ -538,6 +539,11 @@ module cfm_tb;
     @(negedge core_clk);
     #(1.9);
     core_rst_n = 1'b0;
+    forget_traffic();
+  endtask
+
+  // Traffic that a core reset cuts off is lost
+  task automatic forget_traffic();
     core_reset_epoch++;
     flush_driver();
     expected_queue.delete();
@@ -546,12 +552,29 @@ module cfm_tb;
     snapshot_stale = last_frame_read;
   endtask
 
+  // scan_mode bypasses the synchronizer, so only the sweep keeps the intake closed
+  task automatic watch_sweep();
+    core_release_cycle = core_cycle;
+    ready_floor = scan_mode ? SWEEP_CYCLES : RESET_TO_READY;
+    sweep_watch = 1;
+  endtask
+
   task automatic core_reset_release();
     @(negedge core_clk);
     #(2.3);
     core_rst_n = 1'b1;
-    core_release_cycle = core_cycle;
-    sweep_watch = 1;
+    watch_sweep();
+  endtask
+
+  // A core reset pulse that starts and ends between two edges of core_clk
+  task automatic core_reset_between_edges();
+    @(negedge core_clk);
+    #(1.9);
+    core_rst_n = 1'b0;
+    forget_traffic();
+    #(1.5);
+    core_rst_n = 1'b1;
+    watch_sweep();
   endtask
 
   task automatic wait_intake_open();
@@ -635,8 +658,7 @@ module cfm_tb;
     apb_presetn = 1'b1;
     #(21.7);
     core_rst_n = 1'b1;
-    core_release_cycle = core_cycle;
-    sweep_watch = 1;
+    watch_sweep();
     checks_on = 1;
     wait_intake_open();
     wait_core_ready();
@@ -934,6 +956,24 @@ module cfm_tb;
     expect_vectors(0, vector_total);
     send_case(0, beat_total, gap_max);
     drain();
+  endtask
+
+  // Frame 0 has the number that FRAME holds from reset, so its snapshot is read right after the
+  // first frame start, before any later one
+  task automatic check_frame_zero();
+    logic [31:0] data;
+    logic [31:0] value;
+    repeat (60) @(negedge apb_pclk);
+    apb_read(FRAME_ADDR, data);
+    if (data !== 32'h0) fail($sformatf("FRAME reads %08h after the first frame start", data));
+    if (counters[0] != 0) fail($sformatf("case %s: the first counter line is for frame %0d", case_name, counters[0]));
+    for (int index = 0; index < 6; index++) begin
+      apb_read(SIGNATURES_ADDR + 12'(4 * index), value);
+      if (value !== {8'h0, counters[1 + index][23:0]}) begin
+        fail($sformatf("frame 0 counter %0d: expected %06h, got %08h", index, counters[1 + index], value));
+      end
+    end
+    snapshots_checked++;
   endtask
 
   // Frames of more than about 30 cycles are never skipped, so after long
@@ -1642,6 +1682,8 @@ module cfm_tb;
     logic [31:0] data;
     int falls;
     int polls;
+    int split;
+    int made;
 
     start_up();
     load_case("resets");
@@ -1662,6 +1704,35 @@ module cfm_tb;
     check_status_length("BIST_STATUS during a core reset", status);
     core_reset_release();
     drain();
+    wait_core_ready();
+
+    // Core reset in scan_mode, straight from the pin, as a pulse that no clock edge sees in the
+    // middle of full-rate traffic. It comes three beats after a frame start, clear of the hold, so
+    // that S1 and S2 hold beats. Frame 0 after it counts only its own beats.
+    restart_core();
+    set_scan_mode(1'b1);
+    load_case("resets");
+    expect_vectors(0, vector_total);
+    send_case(0, beat_total, 0);
+    wait_beat_accepted(frame_start_beat[2] + 3);
+    core_reset_between_edges();
+
+    // The pulse also cleared the synchronizer, which must be out of reset before scan_mode drops,
+    // or the core would see a second reset
+    repeat (4) @(negedge core_clk);
+    set_scan_mode(1'b0);
+
+    split = frame_start_beat[1] + 1;
+    made = 0;
+    for (int beat = 0; beat < split; beat++) made += makes_vector[beat];
+    expect_vectors(0, made);
+    send_case(0, split, 0);
+    drain();
+    check_frame_zero();
+    expect_vectors(made, vector_total);
+    send_case(split, beat_total, 0);
+    drain();
+    check_last_snapshot(1'b0);
     wait_core_ready();
 
     // APB reset alone in mid-traffic: the core runs on and gets the limits again
