@@ -7,7 +7,11 @@ read_def $::env(PICTURE_DEF)
 
 set prefix $::env(PICTURE_PREFIX)
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 1200.0}]
+set pixels 1200
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
+set resolution [expr {$height / double($pixels)}]
 
 # Supplies
 save_image -resolution $resolution ${prefix}_grid.png
