@@ -100,4 +100,31 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     end
   end
 
+  // The datasheet asks for a cycle with both ports disabled on each side of a change of A_BIST_EN.
+  // A core reset stops the march in the middle of an operation and starts the sweep at once, so a
+  // fall straight out of an operation is left out. So are changes before A_BIST_EN has been steady
+  // for a while, which keeps the random start of a simulation, before reset has acted, out of it.
+  localparam int STEADY_EDGES = 16;
+
+  logic bist_en_before = 1'bx;
+  bit   enabled_before = 0;
+  int   steady_edges = 0;
+
+  always @(posedge A_CLK) begin
+    bit enabled;
+    bit planned;
+    enabled = (A_MEN !== 1'b0) || (A_BIST_MEN !== 1'b0);
+    if (A_BIST_EN !== bist_en_before) begin
+      planned = (A_BIST_EN === 1'b1) || !enabled_before;
+      if (steady_edges >= STEADY_EDGES && planned && (enabled || enabled_before)) begin
+        $error("%m: A_BIST_EN changed to %b with the macro enabled beside the change", A_BIST_EN);
+      end
+      steady_edges = 0;
+    end else if (steady_edges < STEADY_EDGES) begin
+      steady_edges++;
+    end
+    bist_en_before = A_BIST_EN;
+    enabled_before = enabled;
+  end
+
 endmodule
