@@ -278,6 +278,8 @@ foreach chain_cells $ordered {
   set pin_y [expr {max([$pin_box yMin], [$core_box yMin])}]
   $in_buffer setLocation $pin_x $pin_y
   $in_buffer setPlacementStatus PLACED
+  # Timing repair would otherwise take the buffer out again
+  $in_buffer setDoNotTouch 1
   set previous_net $in_buffered
 
   set previous_inst NULL
