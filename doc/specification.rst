@@ -452,10 +452,10 @@ Die and core
 ------------
 
 The die is a 3:2 rectangle at 52% utilization, where utilization is the standard-cell and macro
-area over the core area, as the floorplan tool counts it. The outline is fixed at RTL freeze from
-the placed cell area. Until then we use a die of 2,598.72 by 1,732.48 um (about 2.6 by 1.73 mm).
-The core margin is 10.08 um, which puts the core on both the 0.48 um site pitch and the 0.42 um
-track pitch.
+area over the core area, as the floorplan tool counts it. The outline was fixed at RTL freeze from
+the placed cell area (see RTL freeze below). The core margin is 10.08 um on the west and east and
+11.34 um on the south and north, which puts the core on the 0.48 um site pitch and on the row and
+track grid.
 
 .. list-table::
    :header-rows: 1
@@ -464,15 +464,15 @@ track pitch.
    * - quantity
      - value
    * - die
-     - 2,598.72 x 1,732.48 um = 4,502,000 um2
-   * - core (10.08 um margin)
-     - 2,578.56 x 1,712.32 um = 4,415,300 um2
-   * - 52% of the core
-     - 2,296,000 um2
+     - 2,596.86 x 1,731.24 um = 4,495,800 um2
+   * - core
+     - 2,576.64 x 1,708.56 um = 4,402,300 um2
    * - macros (10 x 150,102 + 2 x 79,720)
      - 1,660,460 um2
-   * - left for standard cells
-     - 635,500 um2
+   * - standard cells as placed and routed, fill left out
+     - 653,400 um2
+   * - utilization of the routed layout
+     - 52.6%
 
 Macro block
 -----------
@@ -484,10 +484,12 @@ pins up, so the set select, the read-data registers and the way compare sit betw
 rows. From the top, the three channels hold ways 0 and 1, ways 2 and 3, and way 4 beside the grid
 pair (grid 0 in R0 above, grid 1 in MX below, in the east column of the block).
 
-Rows 2 and 3 and rows 4 and 5 (counted from the top) stand back to back with no halo between them.
-The six rows take 6 x 191.34 = 1,148 um of the height, so each channel is
-(core height - 1,148 um) / 3 = (1,712.32 - 1,148.04) / 3 = 188 um. The channel must never be less
-than 100 um, so the core height must stay above 1,448 um. The core margin and the macro halo are
+Rows 2 and 3 and rows 4 and 5 (counted from the top) stand back to back with no halo between them,
+1 um apart. The memories bring their own Metal2 and wells to their top and bottom edges, and two
+macros that touch short their supply strips, so the seam is kept. The six rows take
+6 x 191.34 = 1,148 um of the height, so each channel is
+(core height - 1,148 um - 2 um) / 3 = (1,708.56 - 1,148.04 - 2) / 3 = 186.17 um. The channel must
+never be less than 100 um, so the core height must stay above 1,450 um. The core margin and the macro halo are
 about 10 um. The platform's defaults are 17.5 and 40 um, and a 40 um halo on both sides would take
 80 um of every 188 um channel. A
 vertical gap of 60 um between the two macro columns, not narrowed by any halo, carries the BIST bus,
@@ -521,7 +523,7 @@ The widths add up across the core as follows.
    * - sum
      - 2,548.96
 
-The core is 2,578.56 um wide, so the east column takes the remaining 30 um and is about 490 um wide.
+The core is 2,576.64 um wide, so the east column takes the remaining 27.7 um and is 487 um wide.
 
 The west column holds the intake at mid-height by the ``s_axis`` pins and the ``core_clk`` pin, the
 hash and the occupancy array beside it, and at its south end the APB registers, the TAP, the BIST
@@ -566,8 +568,10 @@ BIST run between its start and end.
 The SRAM Liberty models give about 69 pJ per read and 80 pJ per write of a 512x64 macro and about
 36 and 42 pJ for a 512x32 macro at the typical corner. With all 12 macros busy every cycle at
 117.5 MHz the macros draw roughly 100 mW, plus the logic. These figures rest on the SRAM Liberty
-models and are estimates. The design review, notes, estimated a drop of 7 to 14 mV against the
-19 mV allowed. No IR run has been made yet, so the real figure is still open.
+models and are estimates. The design review estimated a drop of 7 to 14 mV against the 19 mV
+allowed. Sign-off's static analysis of the routed layout, with the BIST run's activity and the five
+taps per rail as the sources, measured 6.7 mV (0.56%) on VDD and 6.8 mV (0.57%) on VSS, against the
+limit of 1.6%. That figure rests on the SRAM Liberty models and is an estimate in the same sense.
 
 Area plan
 =========
@@ -599,10 +603,50 @@ the rest at the size of a typical small gate.
      - about 31,000
      - 676,000 to 683,000
 
-This is about 7% more than the 635,500 um2 that the present die leaves for cells. On this estimate
-the die at 52% grows to about 2.62 by 1.75 mm, and the channels to about 195 um. We keep 2.6 by
-1.73 mm until synthesis gives the real cell area, and then fix the outline. Each way more or less
-(WAYS of 4 or 6) changes the macro area by 300,204 um2 and the core area by about 13%.
+The synthesized netlist has 23,300 cells (6,043 flip-flops, 252 clock gates, 455,400 um2), fewer
+than this estimate because the logic around the flip-flops came out smaller. Scan, the clock tree,
+timing repair and about 1,200 hold buffers bring the routed layout to 31,823 cells and 653,400 um2
+(fill left out), within 3% of the planned 31,000 cells. We therefore kept WAYS at 5, which also
+gives the 12 macros that the requirements name. Each way more or less (WAYS of 4 or 6) changes the
+macro area by 300,204 um2 and the core area by about 13%.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d5ed6f3. From then on an RTL change needs a reason from a report, a
+review or a failing test, and goes through the ECO rules of the requirements. At freeze the
+synthesized netlist held 23,300 cells, and the first placement of it on the designed floorplan had
+a standard-cell area that, with the macros, filled 51.8% of the core. The outline that 52%
+utilization gives on a 3:2 die was therefore kept as it was placed: a die of 2,596.86 x 1,731.24 um
+(4.50 mm2) with the core of 2,576.64 x 1,708.56 um. The routed layout fills 52.6% of it. The chip
+feeds each supply rail at the five taps on TopMetal1 that the power grid section gives, at these
+points of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - tap
+     - VDD (x, y in um)
+     - VSS (x, y in um)
+   * - (W/4, H/4)
+     - 660.16, 432.81
+     - 672.16, 432.81
+   * - (3W/4, H/4)
+     - 1,945.36, 432.81
+     - 1,957.36, 432.81
+   * - (W/2, H/2)
+     - 1,264.96, 865.62
+     - 1,276.96, 865.62
+   * - (W/4, 3H/4)
+     - 660.16, 1,298.43
+     - 672.16, 1,298.43
+   * - (3W/4, 3H/4)
+     - 1,945.36, 1,298.43
+     - 1,957.36, 1,298.43
+
+Each tap lies on the TopMetal1 strap of its net nearest to the given fraction of the die. The VSS
+strap of each pair lies 12 um east of its VDD strap, on the 75.6 um strap pitch.
 
 Verification
 ============
