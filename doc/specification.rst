@@ -555,7 +555,7 @@ The block's grid has three levels.
 
 Nothing of the block is on TopMetal2, which carries the chip's grid. The chip feeds each rail at
 five taps on TopMetal1, at (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4) of the
-die. The VSS taps lie one strap pitch east of the VDD taps.
+die. Each VSS tap lies on the VSS strap beside its VDD tap, 12 um east.
 
 IR drop budget
 --------------
