@@ -684,10 +684,10 @@ LIMIT_X + 1 gives a no-match).
      - 20
      - frames of 1 to 4 signatures with frame starts back to back
    * - config
-     - 117
-     - 25
-     - five different configurations over six frames, with window and agreement edges planned for
-       each
+     - 145
+     - 28
+     - six settings over seven frames, among them AGREE 4 after a frame that leaves a vector in the
+       probe cell, with window and agreement edges planned for each
    * - resets
      - 19
      - 10
@@ -709,8 +709,14 @@ up to 6,144 signatures, 697 overflows, 2,926 matches, 129 conflicts, 3,089 no-ma
 rejects. About 11% of the entries overflow with five ways. The model gives about 20% with four ways
 and about 6% with six on the same workload.
 
-The testbench runs are workload, bist, bist_fault (a fault-injecting model of grid macro 1, which
-must give fail bit 11 alone), backpressure, frames, hazards, config, apb, tap and resets.
+The testbench runs are workload, bist, two bist_fault runs, backpressure, frames, hazards, config,
+apb, tap and resets. The SRAM models of the testbench inject a fault when ``+sram_fault=TEXT``
+names part of the instance's path: one bit of one word stuck at 1, or at 0 with
+``+sram_fault_value=0``. Grid macro 1 stuck at 1 must give fail bit 11 alone, and grid macro 0 stuck
+at 0, which only the march's r1 reads find, fail bit 10 alone. The models also check the datasheet's
+rule that both ports are idle in the cycle on each side of a planned change of ``A_BIST_EN``. The
+tap run also reads BYPASS and BIST_STATUS with ``scan_mode`` high, where TDO must change on the
+rising edge of ``tap_tck``.
 
 Residual risks
 ==============
