@@ -725,21 +725,30 @@ Residual risks
   second) carries a tag that can equal a later previous-frame number in the same set, and can then
   match. The sweep clears all entries only after a reset or a BIST.
 * The occupancy stage reads, increments, tests and writes a 512-entry array in one cycle, and clears
-  it at frame start. The design review estimated about 6 ns of the 8.51 ns period, and the compare
-  stage about 7.5 ns. Neither has been timed yet.
+  it at frame start. Synthesis put it at 4.8 ns to the write enables and 5.5 ns to the counter
+  update. The routed layout meets 8.51 ns in every mode at the slow corner, with little to spare on
+  the compare stage of the ways.
 * The 65% west budgets leave under 3 ns for the intake register with its scan multiplexer, and for
   ready to leave its flip-flop with the clock insertion included. This rests on the early clock
   branch.
 * The macros' hold time of about 1 ns at the fast corner needs 500 to 900 hold buffers on their
   inputs in the channels, which compete with the channel logic for space.
 * The macro strips block Metal1 to Metal4, their channels are never capped, and the all-way read
-  buses, the BIST buses and the chains all cross them. Routing congestion in the channels is not
-  known until the first placement.
+  buses, the BIST buses and the chains all cross them. Global routing needed a soft blockage in the
+  column gap beside the abutted rows and eased Metal2 to end with no overflow.
+* A core reset during the march drops ``A_BIST_EN`` in the middle of an operation, and the sweep
+  enables the functional ports in the very next cycle after the reset ends, so the datasheet's idle
+  cycle around a change of ``A_BIST_EN`` is not kept in that one case. The testbench's SRAM models
+  leave that case out of their check. The first reads after such a reset are sweep writes of 0 to
+  every word, so no stored data is relied on.
+* Two mutants of the RTL survive that change no output (one grid address bit inverted on every
+  traffic access, and the occupancy bucket's bit 0 inverted on every read and update), and one that
+  holds ready low one cycle longer behind a held frame-start beat, which stays within the 6 stall
+  cycles and 997 signatures per 1,000 cycles that this document allows.
 * Frames shorter than about 30 core cycles can lose their counter snapshot, which the FRAME register
   shows. A frame of one signature also costs up to 6 stall cycles, so a stream of very short frames
   runs at a fraction of the full rate.
 * About 11% of the entries overflow at 2,048 signatures a frame with five ways, on random
   signatures. Real census signatures cluster more, and the hash has not been tried on them.
-* The cell and power figures rest on estimates and on the SRAM Liberty models. The TDO setup margin
-  at the chip's rising edge and the IR drop are not known until the layout has been routed and
-  timed.
+* The cell and power figures rest on estimates and on the SRAM Liberty models. The IR drop was measured on
+  the routed layout with the activity of the BIST run.
