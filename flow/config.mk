@@ -39,6 +39,11 @@ export PLANNED_UTILIZATION = 52
 
 export WEST_COLUMN_WIDTH = 440
 export MACRO_HALO = 10
+# The memories' own wells and buried n-layer need 3.2 um (NBL.c) to any
+# other well, so back-to-back rows stand 4 um apart and the rows stop 4 um
+# short of every memory, in the column gap too
+export MACRO_SEAM = 4
+export MACRO_ROW_CUT = 4
 export MACRO_COLUMN_GAP = 60
 export MIN_CHANNEL_HEIGHT = 100
 

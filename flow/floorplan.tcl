@@ -42,10 +42,10 @@ set macro_height [$table_master getHeight]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Channel height
-# Rows that stand back to back keep a 1 um seam, because the memories bring
-# Metal2 of their own out to those edges and two of them must not touch.
+# Rows that stand back to back keep a seam, because the memories bring
+# Metal2 and wells of their own out to those edges.
 # The three channels share what the six rows and two seams leave.
-set seam [expr {round(1.0 * $dbu)}]
+set seam [expr {round($::env(MACRO_SEAM) * $dbu)}]
 set channel [expr {($core_y1 - $core_y0 - 6 * $macro_height - 2 * $seam) / 3}]
 set channel [expr {$channel - $channel % $grid}]
 if {$channel < $::env(MIN_CHANNEL_HEIGHT) * $dbu} {

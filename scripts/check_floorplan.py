@@ -250,9 +250,10 @@ def check_macros(layout, settings, sizes, core, results):
     results.report("channels", all(h >= minimum for h in heights),
                    "heights " + " ".join(f"{h:.2f}" for h in heights) + f" um (at least {minimum:g})")
     seams = [row_tops[upper][0] - row_tops[lower][1] for upper, lower in ABUTTED]
-    results.report("back-to-back rows", all(0.5 <= s <= 1.5 for s in seams),
+    planned_seam = float(settings.get("MACRO_SEAM", "4"))
+    results.report("back-to-back rows", all(abs(s - planned_seam) <= 0.5 for s in seams),
                    "rows 2 and 3, 4 and 5 with seams of " + " and ".join(f"{s:.2f}" for s in seams)
-                   + " um (about 1, no halo)")
+                   + f" um (planned {planned_seam:g}, no halo)")
 
     west = [by_key[k]["box"] for k in ("a0", "b0", "a2", "b2", "a4", "b4")]
     east = [by_key[k]["box"] for k in ("a1", "b1", "a3", "b3", "g0", "g1")]
