@@ -5,7 +5,7 @@ ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 THREADS ?= 4
 
-.PHONY: all cases sim-all synth place route final handoff signoff ci check-floorplan scan-sim reset-sim clean
+.PHONY: all cases sim-all synth place route final handoff signoff ci check-floorplan scan-sim reset-sim scan-chains
 
 all: final
 	$(MAKE) --no-print-directory handoff
@@ -55,3 +55,7 @@ signoff:
 	printf '%s' "$$results"; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
+
+# Chain description from the final layout, committed with its generator
+scan-chains:
+	python3 scripts/chain_description.py $(BUILD)/flow/results/final.def --out doc/scan_chains.rst

@@ -1,0 +1,68 @@
+====
+Runs
+====
+
+Each row is a layout run that decided something, in the order they were made. Slack is the flow's
+own at the slow corner with the flow's constraints (ideal clocks before the clock tree), unless the
+row says sign-off. Hold is the worst hold slack at the fast corner. Area is the standard-cell area
+over the core, as utilization. The records beside this file give the cause and the fix of each
+step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 9 9 9 10 9 20
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC markers
+     - utilization
+     - record
+   * - 1
+     - placement
+     - 0 (+0.75)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 51.8%
+     - `first placement <01-first-placement.rst>`_
+   * - 2
+     - global route
+     - 0 (+0.79)
+     - 0
+     - met
+     - 74,034 tracks
+     - not routed
+     - 53%
+     - `grid and channels <02-grid-and-channels.rst>`_
+   * - 3
+     - detailed route
+     - 0
+     - 0
+     - met
+     - 0
+     - 9,257 (router)
+     - 53%
+     - `grid and channels <02-grid-and-channels.rst>`_
+   * - 4
+     - GDS, sign-off
+     - SO1_WNS
+     - 0
+     - SO1_HOLD
+     - 0
+     - SO1_DRC
+     - 52.6%
+     - `first sign-off <03-first-signoff.rst>`_
+   * - 5
+     - GDS, sign-off
+     - SO2_WNS
+     - 0
+     - SO2_HOLD
+     - 0
+     - SO2_DRC
+     - 52.6%
+     - `second sign-off <04-second-signoff.rst>`_
