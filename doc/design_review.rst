@@ -95,11 +95,12 @@ RTL and on the final netlist.
      - Six macro rows (1,148 um) and three 185 um channels leave 30 um of a 1.73 mm die, less than
        the platform's core margin and macro halo.
      - high
-     - Each channel is (core height - 1,148 um - 2 um) / 3, at least 100 um. The core margin and
-       the halo are about 10 um, back-to-back rows stand 1 um apart with no halo (touching
-       memories short their edge supply strips), and the 60 um column gap is kept.
-     - The floorplan check in CI (``make place-check``): channels of 186.17 um, legal macros;
-       sign-off's placement and macros checks on the routed layout.
+     - Each channel is (core height - 1,148 um - 8 um) / 3, at least 100 um. The core margin and
+       the halo are about 10 um, back-to-back rows stand 4 um apart with no halo (touching
+       memories short their edge supply strips, and their wells need 3.2 um), cell rows stop 4 um
+       short of every memory, and the 60 um column gap is kept.
+     - The floorplan check in CI (``make place-check``): channels of 184.17 um, legal macros;
+       sign-off's placement, macros and DRC checks on the routed layout.
    * - 12
      - The first beat of frame N + 1 reads last frame's grid and valid bit at S1, while the last
        beats of frame N write them only at S6. A tail buffer of late writes cannot help, because

@@ -485,11 +485,12 @@ rows. From the top, the three channels hold ways 0 and 1, ways 2 and 3, and way 
 pair (grid 0 in R0 above, grid 1 in MX below, in the east column of the block).
 
 Rows 2 and 3 and rows 4 and 5 (counted from the top) stand back to back with no halo between them,
-1 um apart. The memories bring their own Metal2 and wells to their top and bottom edges, and two
-macros that touch short their supply strips, so the seam is kept. The six rows take
-6 x 191.34 = 1,148 um of the height, so each channel is
-(core height - 1,148 um - 2 um) / 3 = (1,708.56 - 1,148.04 - 2) / 3 = 186.17 um. The channel must
-never be less than 100 um, so the core height must stay above 1,450 um. The core margin and the macro halo are
+4 um apart. The memories bring their own Metal2, wells and buried n-layer to their top and bottom
+edges. Two macros that touch short their supply strips, and the wells of two memories need 3.2 um
+between them (rule NBL.c), so the seam is kept. For the same reason the cell rows stop 4 um short of
+every memory, in the column gap too. The six rows take 6 x 191.34 = 1,148 um of the height, so each
+channel is (core height - 1,148 um - 8 um) / 3 = (1,708.56 - 1,148.04 - 8) / 3 = 184.17 um. The
+channel must never be less than 100 um, so the core height must stay above 1,456 um. The core margin and the macro halo are
 about 10 um. The platform's defaults are 17.5 and 40 um, and a 40 um halo on both sides would take
 80 um of every 188 um channel. A
 vertical gap of 60 um between the two macro columns, not narrowed by any halo, carries the BIST bus,
