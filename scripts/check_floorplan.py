@@ -15,7 +15,6 @@ PLANNED_MACROS = {
     6: ("MX", ["b4", "g1"]),
 }
 CHANNELS = [(1, 2), (3, 4), (5, 6)]
-SEAM = 1.5
 ABUTTED = [(2, 3), (4, 5)]
 PIN_SIDES = [
     (r"s_axis_.*|core_clk|core_rst_n", "west"),
@@ -274,10 +273,10 @@ def check_macros(layout, settings, sizes, core, results):
     for key in ("a0", "a1", "b0", "b1", "a2", "a3", "b2", "b3", "a4", "b4", "g0", "g1"):
         box = by_key[key]["box"]
         faces = {}
-        if box[1] > core[1] + 0.05 and not any(0 <= box[1] - o["box"][3] <= SEAM and o["box"][0] <= box[0]
+        if box[1] > core[1] + 0.05 and not any(0 <= box[1] - o["box"][3] <= planned_seam + 0.5 and o["box"][0] <= box[0]
                                                 and o["box"][2] >= box[2] for o in macros.values()):
             faces["south"] = (box[0], box[1] - halo, box[2], box[1])
-        if box[3] < core[3] - 0.05 and not any(0 <= o["box"][1] - box[3] <= SEAM and o["box"][0] <= box[0]
+        if box[3] < core[3] - 0.05 and not any(0 <= o["box"][1] - box[3] <= planned_seam + 0.5 and o["box"][0] <= box[0]
                                                 and o["box"][2] >= box[2] for o in macros.values()):
             faces["north"] = (box[0], box[3], box[2], box[3] + halo)
         if box[0] < gap_box[0]:

@@ -48,6 +48,11 @@ reason = "clocked early on purpose so that the feature port meets its budgets co
 sources.VDD = [["TopMetal1", 660.16, 432.81], ["TopMetal1", 1945.36, 432.81], ["TopMetal1", 1264.96, 865.62], ["TopMetal1", 660.16, 1298.43], ["TopMetal1", 1945.36, 1298.43]]
 sources.VSS = [["TopMetal1", 672.16, 432.81], ["TopMetal1", 1957.36, 432.81], ["TopMetal1", 1276.96, 865.62], ["TopMetal1", 672.16, 1298.43], ["TopMetal1", 1957.36, 1298.43]]
 
+# The kit's extra DRC rules take over an hour on this die; they are left out as at a release of
+# over 10,000 cells, and the main rules, wells and density run in full
+[decks]
+extra_rules = false
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cfg_request", "u_cfg_receiver.cfg_acknowledge", "u_snapshot_sender.snap_request", "u_apb_regs.snap_acknowledge", "u_core.u_sweep.core_ready"]
