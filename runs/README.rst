@@ -50,19 +50,19 @@ step.
      - `grid and channels <02-grid-and-channels.rst>`_
    * - 4
      - GDS, sign-off
-     - SO1_WNS
+     - 0 (+0.62, sign-off)
      - 0
-     - SO1_HOLD
+     - +0.042 (sign-off)
      - 0
-     - SO1_DRC
+     - 3,215 (wells deck)
      - 52.6%
      - `first sign-off <03-first-signoff.rst>`_
    * - 5
      - GDS, sign-off
-     - SO2_WNS
+     - 0 (+0.46, sign-off)
      - 0
-     - SO2_HOLD
+     - -0.010 (sign-off)
      - 0
-     - SO2_DRC
+     - not run
      - 52.6%
      - `second sign-off <04-second-signoff.rst>`_
