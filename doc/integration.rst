@@ -46,7 +46,7 @@ The block's supply pins are its TopMetal1 straps, 8 um wide on a 75.6 um pitch, 
 12 um east of its VDD strap. Nothing of the block is on TopMetal2, which carries the chip's grid.
 The chip must connect each rail to TopMetal2 at least at the five taps that the specification lists
 (a quarter and three quarters of the die in both directions, and its middle). The block's own
-static drop from those taps was 0.57% at BIST power, against the 1.6% that the requirement's 2% at
+static drop from those taps was 0.58% at BIST power (sign-off run 6), against the 1.6% that the requirement's 2% at
 1.25 times that power leaves. The requirement's limit is for the block and the chip's grid
 together, so the chip's own drop to the taps adds to this figure.
 
