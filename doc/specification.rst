@@ -470,9 +470,9 @@ track grid.
    * - macros (10 x 150,102 + 2 x 79,720)
      - 1,660,460 um2
    * - standard cells as placed and routed, fill left out
-     - 709,500 um2
+     - 711,600 um2
    * - utilization of the routed layout
-     - 53.8%
+     - 53.9%
 
 Macro block
 -----------
@@ -610,7 +610,7 @@ timing repair and hold repair to a margin of 0.1 ns, the first routed layout had
 653,400 um2 (fill left out), within 3% of the planned 31,000 cells. We therefore kept WAYS at 5,
 which also gives the 12 macros that the requirements name. Hold repair to a margin of 0.2 ns, which
 the memories' inputs needed at sign-off, added about 5,000 delay cells and buffers, so the layout
-now holds 36,817 cells and 709,500 um2, 19% more cells than planned. Each way more or less (WAYS of 4 or 6) changes the
+now holds 36,817 cells and 711,600 um2, 19% more cells than planned. Each way more or less (WAYS of 4 or 6) changes the
 macro area by 300,204 um2 and the core area by about 13%.
 
 RTL freeze
@@ -621,7 +621,7 @@ review or a failing test, and goes through the ECO rules of the requirements. At
 synthesized netlist held 23,300 cells, and the first placement of it on the designed floorplan had
 a standard-cell area that, with the macros, filled 51.8% of the core. The outline that 52%
 utilization gives on a 3:2 die was therefore kept as it was placed: a die of 2,596.86 x 1,731.24 um
-(4.50 mm2) with the core of 2,576.64 x 1,708.56 um. The routed layout fills 53.8% of it. The chip
+(4.50 mm2) with the core of 2,576.64 x 1,708.56 um. The routed layout fills 53.9% of it. The chip
 feeds each supply rail at the five taps on TopMetal1 that the power grid section gives, at these
 points of the routed layout.
 

@@ -66,3 +66,16 @@ step.
      - not run
      - 52.6%
      - `second sign-off <04-second-signoff.rst>`_
+   * - 6
+     - GDS, sign-off
+     - 0 (+0.354, sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - 53.9%
+     - `third sign-off <05-third-signoff.rst>`_
+
+Run 6 is the one that the README's figures come from: layout built from commit f34b06e, sign-off
+command 1.6d, verdict SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the
+sign-off command wrote with its record option.
