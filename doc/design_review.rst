@@ -116,7 +116,9 @@ RTL and on the final netlist.
      - high
      - In ``scan_mode`` a clock multiplexer gives the TDO flip-flop the uninverted TCK, so it is an
        ordinary rising-edge scan cell and the lockup latch gives half a period of margin.
-     - Not yet covered (the scan shift simulation through every chain after stitching).
+     - ``+test=tap`` (BYPASS and BIST_STATUS read with ``scan_mode`` high, TDO changing on the
+       rising edge), the scan shift simulation through chain 0, which starts at the TDO flip-flop,
+       and sign-off's shift-mode timing of run 6
    * - 14
      - ``core_rst_n`` also reset the TAP controller. IEEE 1149.1 forbids a system reset from
        initializing the TAP, and a core reset would lose a selected instruction and a BIST status
