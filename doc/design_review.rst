@@ -75,8 +75,8 @@ RTL and on the final netlist.
      - medium
      - The output delay is referenced to the falling edge, with the reason written in the
        constraints. The TDO flip-flop is a scan cell placed first in its TCK segment.
-     - ``+test=tap`` for the function. The timing is not yet covered (sign-off timing on the routed
-       design).
+     - ``+test=tap`` for the function, and sign-off's timing of the routed layout in every mode
+       (run 6, ``tap_tdo`` output budget met from the falling edge).
    * - 9
      - A combinational ``apb_pready`` completed a transfer while the APB logic was still in reset.
      - medium
@@ -90,7 +90,9 @@ RTL and on the final netlist.
      - ``core_clk`` enters on the west edge beside ``s_axis``, and the ready flip-flop and the intake
        register take an early branch with at most 1.5 ns of insertion. The west budgets count from
        the clock pin.
-     - Not yet covered (routed timing of ``s_axis_tready`` at the slow corner in every mode).
+     - Sign-off's timing of the routed layout at the slow corner in every mode (run 6, met), with
+       the intake registers listed as clocked early on purpose; the flow's report of the early
+       branch gives 0.15 to 0.67 ns of insertion.
    * - 11
      - Six macro rows (1,148 um) and three 185 um channels leave 30 um of a 1.73 mm die, less than
        the platform's core margin and macro halo.
