@@ -7,7 +7,7 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
 # The port budgets are resolved against this layout's clock tree, so the
-# written file names a reference register for each port and needs no helper
+# written file names a reference register for each port and needs no other file
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 write_sdc $::env(HANDOFF_OUT)
