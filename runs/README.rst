@@ -78,4 +78,6 @@ step.
 
 Run 6 is the one that the README's figures come from: layout built from commit f34b06e, sign-off
 command 1.6d, verdict SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the
-sign-off command wrote with its record option.
+sign-off command wrote with its record option. ``make signoff`` at commit d776be0 then ran the
+sign-off command on the same layout in place, with SIGNOFF PASS and the record check passing, and
+every project check of its own passed.

@@ -43,9 +43,11 @@ Open:
   a release of over 10,000 cells, because they take over an hour on this die. On the layout of
   run 4, sets 1, 2, 3 and 5 gave no marker and sets 0 and 4 had not finished after 100 minutes;
   they were not run on the layout of run 6.
-- `make signoff` has not been run as one command from a clean checkout. Its steps were run one by
-  one: `make final` from the committed files, the sign-off command on a copy of those results, and
-  `make scan-sim reset-sim dft-selftest` with the floorplan check of the final DEF.
+- `make signoff` has not been run from a clean checkout. It ran at commit d776be0 in the working
+  checkout, where synthesis and the layout were already up to date from the committed files (so
+  only the hand-off views were rebuilt), and every step passed: the sign-off command gave
+  SIGNOFF PASS with 30 checks passed (the record check too), and the scan shift, reset and
+  floorplan checks passed.
 - Hold repair to a margin of 0.2 ns left the layout with 36,817 cells, 19% above the planned
   31,000. A scripted ECO that pads only the memory inputs short of hold would cost far fewer
   cells; it has not been tried.
