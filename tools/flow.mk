@@ -35,29 +35,35 @@ PLACE_INPUTS := $(ROOT)/flow/global_place.tcl $(ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS := $(ROOT)/flow/route.tcl $(ROOT)/flow/antennas.tcl
 
-# Removes a stage's database when one of its inputs is newer, so that
-# the flow restarts from that stage
+# Removes a stage's database when the content of one of its inputs has changed since the stage
+# last ran, so that the flow restarts from that stage
 define restart-from
-	@for input in $(2); do \
-	  if [ -f $(1) ] && [ $$input -nt $(1) ]; then \
-	    echo "$$input changed: restarting from $(notdir $(1))"; rm -f $(1); break; \
-	  fi; \
-	done
+	@mkdir -p $(dir $(1))
+	@sum=$$(cat $(2) | sha256sum); \
+	if [ -f $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$sum" ]; then \
+	  echo "inputs of $(notdir $(1)) changed: restarting from it"; rm -f $(1); \
+	fi; \
+	echo "$$sum" > $(1).inputs
+
 endef
 
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture eqcheck-placed
+.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture equiv-placed
 
 # The flow reads the constraints once, when it loads the netlist, so a
-# change to either starts it from there
+# change to either starts it from there. Both are copied only when their content differs, so
+# that a synthesis run that gives the same netlist restarts nothing.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(ROOT)/constraints/*.sdc)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	cp $(FLOW_NETLIST) $@
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	rm -f $(FLOW_RESULTS)/1_synth.odb
+	cat $(FLOW_SDC) $(sort $(wildcard $(ROOT)/constraints/*.sdc)) > $(FLOW_RESULTS)/1_2_yosys.sdc.new
+	if ! cmp -s $(FLOW_NETLIST) $@ || ! cmp -s $(FLOW_RESULTS)/1_2_yosys.sdc.new $(FLOW_RESULTS)/1_2_yosys.inputs; then \
+	  cp $(FLOW_NETLIST) $@; cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  mv $(FLOW_RESULTS)/1_2_yosys.sdc.new $(FLOW_RESULTS)/1_2_yosys.inputs; rm -f $(FLOW_RESULTS)/1_synth.odb; \
+	fi
+	rm -f $(FLOW_RESULTS)/1_2_yosys.sdc.new
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(call restart-from,$(FLOW_RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
@@ -116,8 +122,8 @@ $(FLOW_WORK)/results/placed.v: $(FLOW_RESULTS)/3_place.odb
 	  NETLIST_DB=$< NETLIST_OUT=$@ > /dev/null
 	test -s $@
 
-eqcheck-placed: $(FLOW_WORK)/results/placed.v
-	$(MAKE) --no-print-directory eqcheck NETLIST=$<
+equiv-placed: $(FLOW_WORK)/results/placed.v
+	$(MAKE) --no-print-directory equiv NETLIST=$<
 
 # Placed layout pictures
 layout-picture: $(FLOW_WORK)/results/placed.def

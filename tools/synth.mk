@@ -1,6 +1,6 @@
 # Synthesis, equivalence and early sign-off
 
-.PHONY: synth eqcheck early
+.PHONY: synth equiv early
 
 SYNTH_DIR := $(BUILD)/synth
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -31,7 +31,15 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LIBERTY = $(foreach name,$(SRAM_NAMES),$(firstword $(wildcard \
   $(PLATFORM_DIR)/lib/$(name)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)))
 
-$(SYNTH_DIR)/cfm.v: $(SYNTH_DIR)/design.tcl tools/synth.tcl $(wildcard rtl/*.sv constraints/*.sdc)
+# Synthesis reruns when the content of its inputs changes, not their dates
+$(SYNTH_DIR)/inputs.sha: FORCE
+	mkdir -p $(@D)
+	cat design.json tools/synth.tcl $(sort $(wildcard rtl/*.sv constraints/*.sdc)) | sha256sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+$(SYNTH_DIR)/cfm.v: $(SYNTH_DIR)/design.tcl $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
 	TMPDIR=/tmp gatesyn tools/synth.tcl $(SYNTH_DIR)/design.tcl $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -47,7 +55,7 @@ EQ_DIR = $(shell realpath -m $(BUILD))/eq/$(EQ_NAME)
 comma := ,
 EQ_LIBERTY = $(subst ' ','$(comma) ',$(patsubst %,'%',$(realpath $(CELL_LIBERTY) $(SRAM_LIBERTY))))
 
-eqcheck: $(SYNTH_DIR)/design.tcl
+equiv: $(SYNTH_DIR)/design.tcl
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top cfm $(addprefix --lib ,$(CELL_LIBERTY) $(SRAM_LIBERTY)) --remove-port scan_out --threads $(THREADS) \
