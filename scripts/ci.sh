@@ -32,7 +32,7 @@ step synthesis make synth
 step placement make place-check
 
 # Equivalence of the placed netlist with the RTL
-step equivalence make eqcheck-placed
+step equivalence make equiv-placed
 
 # Constraints and taps on the placed design
 step early make early DEF=build/flow/results/placed.def
