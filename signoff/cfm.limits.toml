@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# About 31,000 cells planned; a ceiling at twice that
+# About 31,000 cells are planned. This bar is set at twice that, as a
+# ceiling, since synthesis settings alone move the count by half
 cells = 62000
 
 # 2% per rail at 1.25 times the BIST power is 1.6% at that power
@@ -15,6 +16,12 @@ ir_drop_pct = 1.6
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
+
+# The chip's TopMetal2 grid feeds each rail at five taps, on the block's
+# TopMetal1 straps at a quarter, three quarters and the middle of the die;
+# each VSS tap is on the strap 12 um east of its VDD tap
+sources.VDD = [["TopMetal1", 660.16, 432.81], ["TopMetal1", 1945.36, 432.81], ["TopMetal1", 1264.96, 865.62], ["TopMetal1", 660.16, 1298.43], ["TopMetal1", 1945.36, 1298.43]]
+sources.VSS = [["TopMetal1", 672.16, 432.81], ["TopMetal1", 1957.36, 432.81], ["TopMetal1", 1276.96, 865.62], ["TopMetal1", 672.16, 1298.43], ["TopMetal1", 1957.36, 1298.43]]
 
 # Metal1 to TopMetal1; TopMetal2 belongs to the chip's grid
 [routing]
@@ -91,3 +98,10 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline fixed at RTL freeze: 3:2 at 52% utilization gives a die of
+# 2,596.86 by 1,731.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 4495000
+max = 4496500

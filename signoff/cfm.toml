@@ -42,12 +42,6 @@ max_delay_ns = 40.0
 name = ["u_core.u_intake.s0_beat*", "u_core.u_intake.s0_valid*", "u_core.u_intake.s_axis_tready*"]
 reason = "clocked early on purpose so that the feature port meets its budgets counted from the clock pin"
 
-# The chip feeds each rail at five taps on TopMetal1, at a quarter, three quarters and the middle of
-# the die, each VSS tap on the strap beside its VDD tap
-[power]
-sources.VDD = [["TopMetal1", 660.16, 432.81], ["TopMetal1", 1945.36, 432.81], ["TopMetal1", 1264.96, 865.62], ["TopMetal1", 660.16, 1298.43], ["TopMetal1", 1945.36, 1298.43]]
-sources.VSS = [["TopMetal1", 672.16, 432.81], ["TopMetal1", 1957.36, 432.81], ["TopMetal1", 1276.96, 865.62], ["TopMetal1", 672.16, 1298.43], ["TopMetal1", 1957.36, 1298.43]]
-
 # The kit's extra DRC rules take over an hour on this die; they are left out as at a release of
 # over 10,000 cells, and the main rules, wells and density run in full
 [decks]
