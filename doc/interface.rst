@@ -358,8 +358,10 @@ it, with the register values of that time.
 To have new limits apply from frame N, software writes them during frame N - 1, after the
 frame-start beat of N - 1 has been processed, and waits until STATUS.cfg_busy reads 0 before the
 frame-start beat of frame N reaches the block. The core then holds the values in its pending
-register. After a core reset, the core uses the defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) until
-the first frame start and the APB register values from then on.
+register. After a core reset, the first send to arrive becomes active at once and
+``s_axis_tready`` stays low until it has, so every frame after the reset uses the APB register
+values. The defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) apply only if software has not changed
+them.
 
 Counter snapshots
 -----------------
@@ -457,17 +459,20 @@ the occupancy counters, both grid valid arrays, the per-frame counters and the f
 returns the active configuration to the defaults with no pending value. It also clears the BIST
 status (done, running, fail) and stops a running BIST. ``s_axis_tready`` and ``m_axis_tvalid`` are
 low from assertion. After the release, the initialization sweep writes 0 to every word of all 12
-macros in 512 cycles, and ``s_axis_tready`` first rises after it. The APB side sees core_ready
-fall, and when it rises again the APB side sends its current limits, which the core makes active
-at its first frame start. The APB registers and a received snapshot are not touched. The TAP is
-not touched.
+macros in 512 cycles. The APB side sees core_ready fall, and when it rises again the APB side
+sends its current limits. The first send to arrive after the reset becomes active at once, and
+``s_axis_tready`` first rises after the sweep and that send, so the core takes no traffic while
+the APB side is held in reset. The frame that the reset cut short loses its counts, and the beats
+that follow count as frame 0. The APB registers and a received snapshot are not touched, nor is
+a snapshot whose handshake the reset cut short, since the held data have no reset. The TAP is not
+touched.
 
 APB reset (``apb_presetn``)
 ---------------------------
 
 The APB reset returns LIMIT_X, LIMIT_Y and AGREE to their defaults and clears FRAME, the received
-snapshot and the frozen counters. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 during
-the reset. When the reset ends, the APB side sends the defaults to the core, which makes them
+snapshot and the frozen counters. The held data of a send in progress are not reset, so the core
+can finish loading them. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 during the reset. When the reset ends, the APB side sends the defaults to the core, which makes them
 active at its next frame start. STATUS.cfg_busy reads 1 until that send is done, and
 STATUS.core_ready follows the core again two APB cycles after the release. The core keeps running, and the frame in progress keeps its active
 configuration.
@@ -526,8 +531,9 @@ each case. "Free" means that either order can happen and both results are correc
      - ``s_axis_tready`` falls. Beats already accepted, including any in the hold queue, finish and
        their vectors drain from the output FIFO while the BIST runs. The march starts once S0 to
        S6, the hold queue and the FIFO's input stage are empty. After the BIST the tables and grid
-       are empty, so beats up to the next frame start find no candidate and the next frame matches
-       only entries written after the BIST. Frame number, counters and configuration are kept.
+       are empty, so beats up to the next frame start belong to the same frame, count in its
+       counters and find no candidate, and the next frame matches only entries written after the
+       BIST. Frame number, counters and configuration are kept.
    * - BIST_START during a core reset
      - The request waits until the reset has ended and then runs once, after the sweep of that
        reset. A request already raised when the core reset arrives is dropped, not run twice.
@@ -541,7 +547,7 @@ each case. "Free" means that either order can happen and both results are correc
        register values. A write then takes effect and starts a send.
    * - an access in the first cycle after a reset ends
      - After ``core_rst_n`` a beat is not accepted until ``s_axis_tready`` rises after the sweep
-       (at least 514 core cycles after the pin rises), and ``m_axis_tvalid`` stays low until the
+       and the first configuration send (at least 514 core cycles after the pin rises), and ``m_axis_tvalid`` stays low until the
        first vector. After ``apb_presetn`` an access waits in the same way until the synchronized
        release, then completes normally in its second cycle. After ``por_n`` the TAP stays in
        Test-Logic-Reset through the first two rising edges of TCK, whatever TMS is.

@@ -141,6 +141,25 @@ left in S1 to S6 (see the frame-start hold below).
 
 The first frame after a reset has no previous frame (number 0), so it keeps no vectors.
 
+Traffic after a BIST or a core reset
+------------------------------------
+
+A BIST or a core reset may come in the middle of a frame, and the stream may go on after it
+without a frame start.
+
+After a BIST the frame goes on. The beats that follow belong to the same frame number and are
+counted in the same counters, so the snapshot at the next frame start covers the beats from both
+sides of the BIST. The sweep has cleared both table sets, both grids, the valid arrays and the
+occupancy, so these beats give no vectors and are written into the current set from way 0. The
+entries written before the BIST are lost. The first frame started after the BIST therefore matches
+only against the beats that came after the BIST, and its cells have no prediction. The second frame
+started after the BIST matches as usual.
+
+After a core reset the beats that follow count as frame 0, as at any reset. The counts of the frame
+that the reset cut short are lost and no snapshot is offered for it. Frame 0 gives no vectors and,
+as its number is 0, neither does the first frame started after the reset. The second frame started
+after the reset matches against the first.
+
 Per-frame counters
 ------------------
 
@@ -254,6 +273,14 @@ active set and a pending set. A value that arrives from the APB side goes to the
 becomes active at the next frame start, so a frame never sees its limits change. A core reset
 returns the active set to the defaults and drops the pending one.
 
+After a core reset the APB side sends its values again when it sees core_ready rise (it also sends
+them when its own reset ends, which may happen during the sweep). The first value to arrive after a
+core reset becomes active one cycle later, without waiting for a frame start, and
+``s_axis_tready`` stays low until then. No beat has been taken at that point, so no frame sees its
+limits change. The frames after a core reset therefore always use the programmed values, however
+short the reset was. The core takes no traffic while the APB side is held in reset or its clock is
+stopped.
+
 Clocks, resets and crossings
 ============================
 
@@ -316,6 +343,15 @@ qualified by a synchronized request or status.
      - core to TCK
      - done, running and 12 fail bits through ``cfm_sync``. The fail bits change only while
        running is 1, so they are stable when done is read.
+
+The held data of both register crossings (``cfg_held_*`` on the APB side and ``snap_held_*`` on
+the core side) have no reset and load only when their side starts a handshake. A reset of the
+sending side therefore drops only the request and never changes data that the receiver may be
+loading. The receiver loads at most three of its own clock edges after the request falls. After its
+own reset, the APB side starts no new send until its reset synchronizer and the acknowledge
+synchronizer have passed, at least four ``apb_pclk`` cycles (80 ns, against 25.5 ns for three core
+edges). After a core reset, the sweep's 512 cycles come before any frame can end, so no snapshot is
+loaded while the APB side may still load the last one.
 
 A toggle crossing was rejected for both register crossings. When one side alone is reset, a toggle
 leaves the two sides with opposite parity, so later writes are lost or applied twice. With the
@@ -650,6 +686,13 @@ points of the routed layout.
 
 Each tap lies on the TopMetal1 strap of its net nearest to the given fraction of the die. The VSS
 strap of each pair lies 12 um east of its VDD strap, on the 75.6 um strap pitch.
+
+Two RTL changes came after the freeze, both from the second design review (see the design review
+table, cases 5 and 6). The held data of the configuration and snapshot crossings lost their resets,
+so that the reset of the sending side cannot change them under the receiver's loading edge. The
+core makes the first configuration after a core reset active at once and takes no beat before it,
+so that the frames after a core reset use the programmed limits. They add two flip-flops and remove
+the reset from 195.
 
 Verification
 ============

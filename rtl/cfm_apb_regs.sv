@@ -228,23 +228,20 @@ module cfm_apb_regs
     end
   end
 
+  // The held data have no reset. A reset here may come while the core is loading them, so it
+  // drops only the request, and the data change again only at the next send, which waits for the
+  // acknowledge synchronizer to clear after our reset.
   cfm_clock_gate u_send_gate (
     .clk(clk),
-    .enable(send_start | !rst_n),
+    .enable(send_start),
     .test_enable(scan_en),
     .gated_clk(send_clk)
   );
 
-  always_ff @(posedge send_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_held_limit_x <= '0;
-      cfg_held_limit_y <= '0;
-      cfg_held_agree <= '0;
-    end else begin
-      cfg_held_limit_x <= limit_x;
-      cfg_held_limit_y <= limit_y;
-      cfg_held_agree <= agree;
-    end
+  always_ff @(posedge send_clk) begin
+    cfg_held_limit_x <= limit_x;
+    cfg_held_limit_y <= limit_y;
+    cfg_held_agree <= agree;
   end
 
   // Snapshot receive

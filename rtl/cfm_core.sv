@@ -137,6 +137,8 @@ module cfm_core
   logic [FRAME_BITS-1:0]  previous_frame;
   logic                   parity;
   logic                   pending;
+  logic                   configuring;
+  logic                   configured;
   logic [LIMIT_BITS-1:0]  pending_limit_x;
   logic [LIMIT_BITS-1:0]  pending_limit_y;
   logic [LIMIT_BITS-1:0]  pending_agree;
@@ -164,6 +166,7 @@ module cfm_core
     .stage_valid({s6_valid, s5_valid, s4_valid, s3_valid, s2_valid, s1_valid}),
     .fifo_used(fifo_used),
     .sweeping(sweeping),
+    .configured(configured),
     .bist_request(bist_request),
     .bist_en(bist_en),
     .bist_drained(bist_drained),
@@ -471,11 +474,18 @@ module cfm_core
   );
 
   // Configuration, pending until the next frame start
+  // The first value to arrive after a core reset becomes active one cycle later instead, and the
+  // intake takes no beat until then. Otherwise the frames after a core reset would run on the
+  // defaults until the next frame start, although the APB side holds programmed values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      configuring <= 1'b0;
+      configured <= 1'b0;
     end else begin
-      pending <= cfg_load | (pending & !frame_swap);
+      pending <= cfg_load | (pending & !frame_swap & !configuring);
+      configuring <= cfg_load & !configuring & !configured;
+      configured <= configured | configuring;
     end
   end
 
@@ -495,7 +505,7 @@ module cfm_core
   // Active values are held XORed with their defaults, so that every flop resets to 0
   cfm_clock_gate u_active_gate (
     .clk(clk),
-    .enable(frame_swap & pending),
+    .enable((frame_swap & pending) | configuring),
     .test_enable(scan_en),
     .gated_clk(active_clk)
   );

@@ -2,7 +2,8 @@
 // S0 loads from the pins every cycle and hands its beat on at once, so a beat never waits there. A
 // frame-start beat that finds an older beat in S1..S5 waits in a two-entry queue, together with the
 // beat that the registered ready has already let in behind it, until those older beats have made
-// their grid writes. Ready is a flop that also drops for credit, for the sweep and for BIST.
+// their grid writes. Ready is a flop that also drops for credit, for the sweep and for BIST, and
+// stays low after a core reset until the first configuration has become active.
 module cfm_intake
   import cfm_pkg::*;
 (
@@ -17,6 +18,7 @@ module cfm_intake
   input  logic [6:1]          stage_valid,
   input  logic [4:0]          fifo_used,
   input  logic                sweeping,
+  input  logic                configured,
   input  logic                bist_request,
   input  logic                bist_en,
   output logic                bist_drained,
@@ -142,7 +144,7 @@ module cfm_intake
                    + 4'(stage_valid[4]) + 4'(stage_valid[5]) + 4'(stage_valid[6]);
   assign credit = 6'(fifo_used) + 6'(in_flight) <= 6'(FIFO_DEPTH - 2);
 
-  assign ready_next = credit & hold_clear & !sweeping & !bist_request & !bist_en;
+  assign ready_next = credit & hold_clear & configured & !sweeping & !bist_request & !bist_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

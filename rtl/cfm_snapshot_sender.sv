@@ -57,33 +57,24 @@ module cfm_snapshot_sender
   end
 
   // Snapshot register
-  // The gate opens during reset too, so the register is reset even where a simulation shows no
-  // edge on rst_n.
+  // No reset: a core reset may come while the APB side is loading the held data, so it drops only
+  // the request. After a core reset the sweep runs before any frame can end, which gives the APB
+  // side far longer than it needs to finish loading.
   cfm_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(load | !rst_n),
+    .enable(load),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_held_frame <= '0;
-      snap_held_signatures <= '0;
-      snap_held_overflows <= '0;
-      snap_held_matches <= '0;
-      snap_held_conflicts <= '0;
-      snap_held_no_matches <= '0;
-      snap_held_rejects <= '0;
-    end else begin
-      snap_held_frame <= snap_frame;
-      snap_held_signatures <= snap_signatures;
-      snap_held_overflows <= snap_overflows;
-      snap_held_matches <= snap_matches;
-      snap_held_conflicts <= snap_conflicts;
-      snap_held_no_matches <= snap_no_matches;
-      snap_held_rejects <= snap_rejects;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    snap_held_frame <= snap_frame;
+    snap_held_signatures <= snap_signatures;
+    snap_held_overflows <= snap_overflows;
+    snap_held_matches <= snap_matches;
+    snap_held_conflicts <= snap_conflicts;
+    snap_held_no_matches <= snap_no_matches;
+    snap_held_rejects <= snap_rejects;
   end
 
 endmodule
