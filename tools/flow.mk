@@ -12,11 +12,14 @@ FLOW_SDC ?= $(ROOT)/constraints/cfm_flow.sdc
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYPNR := /usr/local/bin/laypnr
 
+# The thread count is fixed, since placement and routing results depend on it
+FLOW_THREADS := 8
+
 # The netlist is copied in by the rule below, so -o keeps the flow from
 # running its own synthesis on each call.
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
