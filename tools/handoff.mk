@@ -5,15 +5,14 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LAYOUT ?= $(FLOW_RESULTS)
 HANDOFF_DB = $(HANDOFF_LAYOUT)/6_final.odb
-HANDOFF_SPEF = $(HANDOFF_LAYOUT)/6_final.spef
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_RUN = $(LAYPNR) -no_init -exit -threads $(THREADS)
 HANDOFF_CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bist shift capture
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,cfm.gds cfm.lef cfm.v cfm.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),cfm_$(corner).lib) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,cfm.gds cfm.lef cfm.v \
+  $(foreach corner,$(HANDOFF_CORNERS),cfm_$(corner).spef cfm_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),cfm_$(mode).sdc))
 
 handoff: $(HANDOFF_VIEWS)
@@ -22,7 +21,7 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_LAYOUT)/6_final.%:
 	@echo "$@ is missing: run make final first"; exit 1
 
-# Layout, netlist and parasitics as the flow wrote them
+# Layout and netlist as the flow wrote them
 $(HANDOFF)/cfm.gds: $(HANDOFF_LAYOUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -31,9 +30,17 @@ $(HANDOFF)/cfm.v: $(HANDOFF_LAYOUT)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/cfm.spef: $(HANDOFF_SPEF)
-	mkdir -p $(@D)
-	cp $< $@
+# Parasitics: nominal extraction, and the other corners through the unit line
+$(HANDOFF)/cfm_typ.spef: $(HANDOFF_DB) flow/extract_corner.tcl
+	@echo "parasitics, typical: $@"
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=typ HANDOFF_RULES=$(HANDOFF_RCX_RULES) HANDOFF_OUT=$@ \
+	  $(HANDOFF_RUN) flow/extract_corner.tcl > $(HANDOFF_LOGS)/cfm_typ_spef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_typ_spef.log; exit 1; }
+
+$(HANDOFF)/cfm_slow.spef $(HANDOFF)/cfm_fast.spef: $(HANDOFF)/cfm_%.spef: $(HANDOFF)/cfm_typ.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_CAP_UNIT.$*) PF/' $< > $@
 
 # Abstract
 $(HANDOFF)/cfm.lef: $(HANDOFF_DB) flow/abstract_lef.tcl
@@ -55,19 +62,19 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER.$(1)).lib \
 
 # Timing models in functional mode, one corner a session, because with several
 # corners loaded every model gets the slow clock-to-output
-$(HANDOFF)/cfm_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/timing_model.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
+$(HANDOFF)/cfm_%.lib: $(HANDOFF_DB) $(HANDOFF)/cfm_%.spef flow/timing_model.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
 	@echo "timing model, $* corner: $@"
 	@mkdir -p $(HANDOFF_LOGS)
 	@HANDOFF_LIBS="$(call corner_libs,$*)" HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(ROOT)/constraints/cfm_func.sdc HANDOFF_OUT=$@ \
+	  HANDOFF_SPEF=$(HANDOFF)/cfm_$*.spef HANDOFF_SDC=$(ROOT)/constraints/cfm_func.sdc HANDOFF_OUT=$@ \
 	  $(HANDOFF_RUN) flow/timing_model.tcl > $(HANDOFF_LOGS)/cfm_$*_lib.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_lib.log; exit 1; }
 
 # Flat constraints of each mode, with the port budgets resolved at the slow corner
-$(HANDOFF)/cfm_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) flow/mode_sdc.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
+$(HANDOFF)/cfm_%.sdc: $(HANDOFF_DB) $(HANDOFF)/cfm_slow.spef flow/mode_sdc.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
 	@echo "constraints, $* mode: $@"
 	@mkdir -p $(HANDOFF_LOGS)
-	@HANDOFF_LIBS="$(call corner_libs,slow)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	@HANDOFF_LIBS="$(call corner_libs,slow)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/cfm_slow.spef \
 	  HANDOFF_SDC=$(ROOT)/constraints/cfm_$*.sdc HANDOFF_OUT=$@ \
 	  $(HANDOFF_RUN) flow/mode_sdc.tcl > $(HANDOFF_LOGS)/cfm_$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_sdc.log; exit 1; }
