@@ -17,6 +17,13 @@ $(BUILD):
 cases:
 	python3 model/gen_cases.py --out tests/cases
 
+# Hand-off parasitics. The kit's extraction rules hold one nominal model, so
+# the slow and fast files scale its capacitance by 1.12 and 0.88, as sign-off's
+# extraction corners do. Resistance stays nominal.
+HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_CAP_UNIT.slow := 1.12
+HANDOFF_CAP_UNIT.fast := 0.88
+
 # Tool-specific rules live in tools/
 -include tools/sim.mk
 -include tools/synth.mk
@@ -51,6 +58,7 @@ signoff:
 	step "scan and reset selftest" $(MAKE) --no-print-directory dft-selftest; \
 	step "floorplan of final DEF" python3 scripts/check_floorplan.py $(FLOW_WORK)/results/final.def \
 	  --config flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)); \
+	step "supply taps on abstract" python3 scripts/check_lef_taps.py $(BUILD)/handoff/cfm.lef; \
 	echo "== make signoff: results"; \
 	printf '%s' "$$results"; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \
