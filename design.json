@@ -61,7 +61,8 @@
   "bench": {
     "top": "cfm_tb",
     "files": [
-      "tb/cfm_tb.sv"
+      "tb/cfm_tb.sv",
+      "tb/cfm_held_check.sv"
     ],
     "inc": [],
     "data": [
@@ -80,7 +81,8 @@
       "+test=config",
       "+test=apb",
       "+test=tap",
-      "+test=resets"
+      "+test=resets",
+      "+test=resume"
     ]
   },
   "spec": "doc/specification.rst",

@@ -743,6 +743,22 @@ LIMIT_X + 1 gives a no-match).
      - 12
      - a BIST before the third frame-start beat (beat 12), so that frame 3 keeps no vectors and
        frame 4 matches again
+   * - resume
+     - 8,001
+     - 3,425
+     - four frames of 2,000 signatures with a BIST after the first 1,000 of frame 2 (before beat
+       3,000), so that the rest of frame 2 gives no vectors, frame 3 matches only those 1,000
+       beats and without a prediction, and frame 4 matches as usual
+   * - resume_reset
+     - 5,001
+     - 1,647
+     - the beats of resume from beat 3,000 on, as they follow a core reset in place of the BIST,
+       so frame 0 holds 1,000 signatures, frame 1 gives no vectors and frame 2 matches frame 1
+   * - reconfig
+     - 13
+     - 4
+     - LIMIT_X 48, LIMIT_Y 20 and AGREE 3, programmed before a core reset, with traffic from the
+       reset on whose vectors differ from those of the defaults in frames 2 and 3
 
 In the bist case the testbench stops the input before beat 12 (counting from 0), runs one BIST
 through the TAP, and sends the rest after done. The generator writes that beat number into a fifth
@@ -750,19 +766,53 @@ file of the case (bist.hex), one number a line for each BIST. The expected strea
 long as each configuration is in the pending register before the frame start where it is meant to
 apply.
 
+The resume case checks the rules of traffic after a BIST in mid-frame. Its frames move by (6, -3),
+(-8, 7) and (-5, 4), so a grid vector of frame 2 kept over the BIST would make frame 3 reject its
+vectors. The generator checks that no beat after the BIST finds a candidate, that every bucket is
+written from way 0 after it (at least ten beats go into buckets that were full before it), that
+frame 3 finds none of the entries written before the BIST, and that the snapshot of frame 2 counts
+all 2,000 signatures. A core reset starts the model afresh, which is why resume_reset holds only
+the beats after the reset. The model then takes the limits of the APB registers as its active set
+from frame 0 on, as the first send after a core reset does.
+
+Frames 0 and 1 after a reset give no vector whatever the limits, so in reconfig frame 2 is the
+first that shows them. Its frame 1 holds three signatures, so frame 2 starts within a few cycles of
+``s_axis_tready`` rising, and a core that took traffic on the defaults would still run frame 2 on
+them.
+
 Over its closed frames (0 to 3, since no frame start follows frame 4), the workload's counters add
 up to 6,144 signatures, 697 overflows, 2,926 matches, 129 conflicts, 3,089 no-matches and 112
 rejects. About 11% of the entries overflow with five ways. The model gives about 20% with four ways
 and about 6% with six on the same workload.
 
 The testbench runs are workload, bist, two bist_fault runs, backpressure, frames, hazards, config,
-apb, tap and resets. The SRAM models of the testbench inject a fault when ``+sram_fault=TEXT``
-names part of the instance's path: one bit of one word stuck at 1, or at 0 with
+apb, tap, resets and resume. These twelve are the most that sign-off takes. The SRAM models of the
+testbench inject a fault when ``+sram_fault=TEXT`` names part of the instance's path: one bit of
+one word stuck at 1, or at 0 with
 ``+sram_fault_value=0``. Grid macro 1 stuck at 1 must give fail bit 11 alone, and grid macro 0 stuck
 at 0, which only the march's r1 reads find, fail bit 10 alone. The models also check the datasheet's
 rule that both ports are idle in the cycle on each side of a planned change of ``A_BIST_EN``. The
 tap run also reads BYPASS and BIST_STATUS with ``scan_mode`` high, where TDO must change on the
 rising edge of ``tap_tck``.
+
+The resume run sends resume up to beat 3,000, runs a BIST through the TAP once the output has
+drained, and sends the rest, and every closed frame's counters must have been compared over APB.
+After a core reset it sends the first 3,000 beats again, cuts them with a core reset, and sends
+resume_reset from the reset on. Frame 0's counters are read as soon as the next frame start has
+closed it. The config run ends with reconfig, twice. The limits are written over APB, then a core
+reset is held across one rising edge of ``core_clk``, and later one is asserted and released
+between two rising edges. The beats wait at the intake from the reset on, so they go in as soon as
+``s_axis_tready`` rises, and STATUS.core_ready must read 0 after each reset and 1 again after the
+sweep.
+
+The held data of both register crossings are checked by a checker module that the testbench binds
+to ``cfm_cfg_receiver`` and to ``cfm_apb_regs``, so it is active in every RTL run. The data must not
+change from the rise of the request until the receiver's load edge has passed, or until three
+receiver clock edges after the request falls without a load. A change ends the run with BENCH
+FAIL. The netlists have no such modules, so the binds attach nothing there, and the same bench files
+compile against them. The apb run ends with an APB reset in the core cycle that loads a
+configuration send, and the resets run with a core reset in the APB cycle that loads a counter
+snapshot. FRAME must then show that snapshot with its counters, or the one before with its own.
 
 Residual risks
 ==============

@@ -82,15 +82,17 @@ class Outcome:
 @dataclass
 class Matcher:
     ways: int = 5
+    limits: tuple = DEFAULT_CONFIG
     outputs: list = field(default_factory=list)
     snapshots: list = field(default_factory=list)
     frame_configs: list = field(default_factory=list)
 
     def __post_init__(self):
-        self.reset()
+        self.reset(self.limits)
 
-    # Core reset
-    def reset(self):
+    # Core reset. The APB side sends its limits again after the sweep, and that first send becomes
+    # active before any beat is taken, so the limits programmed over APB apply from frame 0 on.
+    def reset(self, limits=DEFAULT_CONFIG):
         self.cur = 0
         self.prev = 0
         self.parity = 0
@@ -99,7 +101,7 @@ class Matcher:
         self.grid = [[0] * CELLS for _ in range(2)]
         self.grid_valid = [[False] * CELLS for _ in range(2)]
         self.grid_current = 0
-        self.active = DEFAULT_CONFIG
+        self.active = tuple(value & LIMIT_MASK for value in limits)
         self.pending = None
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.frame_configs.append(self.active)
@@ -242,6 +244,28 @@ def self_test(verbose=True):
     expect("sixth write overflows", (outcome.way, model.counters["overflows"]), (-1, 1))
     outcome = model.step(make_beat(0x000001, 12, 0, True))
     expect("repeated signature conflicts", (outcome.kind, outcome.candidates), ("conflict", [0, 1, 2, 3, 4]))
+
+    # A BIST in mid-frame: the frame goes on with its counters, and the entries before it are lost
+    model = Matcher()
+    model.step(make_beat(0x00A001, 100, 200, True))
+    model.step(make_beat(0x00B002, 300, 400))
+    outcome = model.step(make_beat(0x00A001, 103, 200, True))
+    expect("vector before the BIST", outcome.kind, "vector")
+    model.bist()
+    outcome = model.step(make_beat(0x00B002, 303, 400))
+    expect("beat after the BIST", (outcome.kind, outcome.way), ("no_match", 0))
+    outcome = model.step(make_beat(0x00A001, 106, 200, True))
+    expect("entry written before the BIST is lost", outcome.kind, "no_match")
+    outcome = model.step(make_beat(0x00B002, 306, 400))
+    expect("entry written after the BIST, no prediction", (outcome.kind, outcome.grid_valid), ("vector", False))
+    expect("frame across the BIST counted whole", model.snapshots[-1], (2, 2, 0, 1, 0, 1, 0))
+
+    # Limits programmed before a core reset apply from the first frame after it
+    model = Matcher(limits=(48, 20, 3))
+    model.step(make_beat(0x00C003, 100, 200, True))
+    model.step(make_beat(0x00C003, 140, 200, True))
+    expect("window of 48 after a core reset", model.outputs, [make_vector(2, 140, 200, 40, 0)])
+    expect("limits of frames 0 to 2", model.frame_configs, [(48, 20, 3)] * 3)
 
     if failures:
         for line in failures:

@@ -106,6 +106,7 @@ module cfm_tb;
   int last_frame_read = 0;
   int snapshot_stale = -1;
   int snapshots_checked = 0;
+  bit snapshot_compared [MAX_FRAMES];
 
   // Clocks with unrelated phases
   initial begin
@@ -235,6 +236,7 @@ module cfm_tb;
       makes_vector[index] = 1'b0;
     end
     foreach (apb_reset_before[index]) apb_reset_before[index] = 1'b0;
+    foreach (snapshot_compared[index]) snapshot_compared[index] = 1'b0;
     accepted_beat_index = -1;
     if (frame + 1 != frame_total) begin
       fail($sformatf("case %s: %0d frame starts but %0d configuration lines", name, frame, frame_total));
@@ -597,6 +599,10 @@ module cfm_tb;
     @(negedge apb_pclk);
     #(3.1);
     apb_presetn = 1'b0;
+    forget_registers();
+  endtask
+
+  task automatic forget_registers();
     programmed_limit_x = LIMIT_X_DEFAULT;
     programmed_limit_y = LIMIT_Y_DEFAULT;
     programmed_agree = AGREE_DEFAULT;
@@ -881,6 +887,7 @@ module cfm_tb;
       end
     end
     snapshots_checked++;
+    snapshot_compared[line] = 1'b1;
   endtask
 
   initial begin
@@ -974,6 +981,7 @@ module cfm_tb;
       end
     end
     snapshots_checked++;
+    snapshot_compared[0] = 1'b1;
   endtask
 
   // Frames of more than about 30 cycles are never skipped, so after long
@@ -986,6 +994,12 @@ module cfm_tb;
       fail($sformatf("FRAME reads %0d after traffic, expected %0d", frame, frame_total - 2));
     end
     if (snapshots_checked == 0) fail("no counter snapshot was compared");
+  endtask
+
+  task automatic check_snapshots_compared(input int first);
+    for (int frame = first; frame < frame_total - 1; frame++) begin
+      if (!snapshot_compared[frame]) fail($sformatf("case %s: the counters of frame %0d were never compared", case_name, frame));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1219,6 +1233,11 @@ module cfm_tb;
     wait_core_ready();
     $display("note: BIST took %0d core cycles, intake closed from %0.1f to %0.1f ns", cycles, bist_fall_time,
              bist_rise_time);
+    $display("note: BIST_STATUS %b: done %b, running %b, fail bits of macros 11 to 0 %b", status, status[0],
+             status[1], status[13:2]);
+    for (int macro = 0; macro < 12; macro++) begin
+      $display("note: macro %0d %s", macro, status[2 + macro] ? "fail" : "pass");
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1325,6 +1344,60 @@ module cfm_tb;
     send_case(point, beat_total, 0);
     drain();
     check_last_snapshot(1'b0);
+    poller_stop();
+  endtask
+
+  // A BIST after half of a frame, which then goes on without a frame start, and the same traffic
+  // with a core reset in place of the BIST
+  task automatic run_resume();
+    int cycles;
+    int points;
+    int split;
+    int made;
+
+    start_up();
+    tap_reset();
+    load_case("resume");
+    load_bist_points(points);
+    if (points != 1) fail("case resume needs one BIST");
+    split = bist_points[0];
+    made = 0;
+    for (int beat = 0; beat < split; beat++) made += makes_vector[beat];
+    poller_on = 1;
+    expect_vectors(0, made);
+    send_case(0, split, 0);
+    drain();
+    run_bist(12'h000, 1'b0, cycles);
+    forbidden_frame = frame_of_beat[split];
+    expect_vectors(made, vector_total);
+    send_case(split, beat_total, 0);
+    drain();
+    check_last_snapshot(1'b1);
+    check_snapshots_compared(1);
+
+    restart_core();
+    load_case("resume");
+    expect_vectors(0, made);
+    send_case(0, split, 0);
+    drain();
+    core_reset_assert();
+
+    // Frame 0 is the rest of the cut frame, read as soon as the next frame start has closed it
+    load_case("resume_reset");
+    split = frame_start_beat[1] + 1;
+    made = 0;
+    for (int beat = 0; beat < split; beat++) made += makes_vector[beat];
+    expect_vectors(0, made);
+    send_case(0, split, 0);
+    repeat (20) @(negedge core_clk);
+    core_reset_release();
+    drain();
+    check_frame_zero();
+    expect_vectors(made, vector_total);
+    send_case(split, beat_total, 0);
+    drain();
+    check_last_snapshot(1'b1);
+    check_snapshots_compared(0);
     poller_stop();
   endtask
 
@@ -1441,6 +1514,8 @@ module cfm_tb;
   // Limits written during the frame before the one that uses them, then
   // again with a wrong value written just ahead of each right one
   task automatic run_config();
+    logic [31:0] data;
+
     start_up();
     load_case("config");
     poller_on = 1;
@@ -1451,6 +1526,32 @@ module cfm_tb;
     run_case(0);
     config_decoy = 0;
     check_last_snapshot(1'b0);
+
+    // Limits programmed before a core reset hold from the first frame after it, for a reset of one
+    // cycle and for one between two edges. The beats wait at the intake and go in as soon as ready
+    // rises.
+    load_case("reconfig");
+    if (configs[0][10:0] == LIMIT_X_DEFAULT && configs[1][10:0] == LIMIT_Y_DEFAULT && configs[2][10:0] == AGREE_DEFAULT) begin
+      fail("case reconfig runs on the default limits");
+    end
+    program_config(configs[0][10:0], configs[1][10:0], configs[2][10:0]);
+    for (int variant = 0; variant < 2; variant++) begin
+      apb_expect(STATUS_ADDR, 32'h1);
+      if (variant == 0) begin
+        core_reset_assert();
+        core_reset_release();
+      end else begin
+        core_reset_between_edges();
+      end
+      expect_vectors(0, vector_total);
+      send_case(0, beat_total, 0);
+      repeat (3) @(negedge apb_pclk);
+      apb_read(STATUS_ADDR, data);
+      if (data[0] !== 1'b0) fail($sformatf("STATUS reads %08h after the core reset, core_ready did not fall", data));
+      wait_core_ready();
+      drain();
+      check_last_snapshot(1'b0);
+    end
     poller_stop();
   endtask
 
@@ -1559,6 +1660,27 @@ module cfm_tb;
     apb_expect(AGREE_ADDR, 32'h8);
     apb_expect(FRAME_ADDR, 32'h0);
     for (int index = 0; index < 6; index++) apb_expect(SIGNATURES_ADDR + 12'(4 * index), 32'h0);
+    wait_core_ready();
+
+    // APB reset in the core cycle that loads a send. The request rises at the second APB edge of
+    // the write, and the core loads at its third edge after that.
+    wait_config_sent();
+    repeat (8) @(negedge apb_pclk);
+    fork
+      apb_write(LIMIT_Y_ADDR, 32'h5A3);
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (2) @(posedge apb_pclk);
+        repeat (2) @(posedge core_clk);
+        #(core_period / 4.0);
+        apb_presetn = 1'b0;
+      end
+    join
+    forget_registers();
+    repeat (4) @(negedge apb_pclk);
+    apb_reset_release();
+    apb_expect(LIMIT_Y_ADDR, 32'h20);
+    wait_config_sent();
     wait_core_ready();
   endtask
 
@@ -1794,6 +1916,37 @@ module cfm_tb;
     wait_core_ready();
     check_last_snapshot(1'b0);
     poller_stop();
+
+    // Core reset in the APB cycle that loads a snapshot. A frame-start beat alone on an idle core
+    // offers the snapshot two edges after it is taken, the APB side sees the request two of its
+    // own edges later, and loads at the third. FRAME then shows the snapshot whole or not at all.
+    restart_core();
+    load_case("resets");
+    split = frame_start_beat[2];
+    made = 0;
+    for (int beat = 0; beat < split; beat++) made += makes_vector[beat];
+    expect_vectors(0, made);
+    send_case(0, split, 0);
+    drain();
+    repeat (60) @(negedge apb_pclk);
+    apb_expect(FRAME_ADDR, 32'h0);
+    queue_beat(split, 0);
+    wait_beat_accepted(split);
+    wait (core_cycle == accept_cycle_of_beat[split] + 2);
+    repeat (2) @(posedge apb_pclk);
+    #(5.0);
+    core_rst_n = 1'b0;
+    forget_traffic();
+    repeat (20) @(negedge core_clk);
+    core_reset_release();
+    wait_intake_open();
+    wait_core_ready();
+    apb_read(FRAME_ADDR, data);
+    if (data !== 32'h0 && data !== 32'h1) fail($sformatf("FRAME reads %08h after a core reset cut its snapshot", data));
+    $display("note: the snapshot cut by the core reset was %s", data == 32'h1 ? "received" : "dropped");
+    for (int index = 0; index < 6; index++) begin
+      apb_expect(SIGNATURES_ADDR + 12'(4 * index), {8'h0, counters[7 * data + 1 + index][23:0]});
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1812,7 +1965,7 @@ module cfm_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     if (!(test_name inside {"workload", "bist", "bist_fault", "backpressure", "frames", "hazards", "config", "apb", "tap",
-                            "resets"})) begin
+                            "resets", "resume"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     test_chosen = 1;
@@ -1894,6 +2047,14 @@ module cfm_tb;
     wait (test_chosen);
     if (test_name == "resets") begin
       run_resets();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "resume") begin
+      run_resume();
       pass();
     end
   end
