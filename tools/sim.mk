@@ -19,11 +19,15 @@ $(SIM_DIR)/runs.txt: design.json
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
+# A run passes when its last line is BENCH PASS and the simulator reported no failed assertion
+SIM_ASSERTION_FAILED := ProcAssertFail|assertion failed
+
 # One run: make sim TEST=workload
 sim: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	args="$$(grep -E -m1 -- '^\+test=$(TEST)( |$$)' $(SIM_DIR)/runs.txt || echo +test=$(TEST))"; \
 	poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args 2> $(SIM_DIR)/$(TEST).err | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+	! grep -Eq '$(SIM_ASSERTION_FAILED)' $(SIM_DIR)/$(TEST).log $(SIM_DIR)/$(TEST).err
 
 # Every run, each with its own log; the simulator's own messages go to NAME.err
 sim-all: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
@@ -33,10 +37,12 @@ sim-all: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args > $(SIM_DIR)/$$name.log 2> $(SIM_DIR)/$$name.err; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  if tail -n 1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS'; then \
+	  if tail -n 1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS' \
+	    && ! grep -Eq '$(SIM_ASSERTION_FAILED)' $(SIM_DIR)/$$name.log $(SIM_DIR)/$$name.err; then \
 	    printf 'PASS %-12s %5.1f s\n' $$name $$seconds; \
 	  else \
-	    printf 'FAIL %-12s %5.1f s  %s\n' $$name $$seconds "$$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$name.log)"; \
+	    printf 'FAIL %-12s %5.1f s  %s\n' $$name $$seconds \
+	      "$$(grep -m1 -E 'BENCH FAIL|$(SIM_ASSERTION_FAILED)' $(SIM_DIR)/$$name.log $(SIM_DIR)/$$name.err)"; \
 	    failed=1; \
 	  fi; \
 	done < $(SIM_DIR)/runs.txt; \
