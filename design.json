@@ -61,8 +61,7 @@
   "bench": {
     "top": "cfm_tb",
     "files": [
-      "tb/cfm_tb.sv",
-      "tb/cfm_held_check.sv"
+      "tb/cfm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before design work began, by reviewers who had only the requirements and the
 plan and who worked concrete cases through it. Rows 1 to 11 are the findings of that review. Rows 12
-to 14 come from a second review of the plan, made when the frame-start handling, the TDO cell and
-the TAP reset changed the architecture. The last column names the testbench run that must show the
+to 17 come from a second review of the plan, made when the frame-start handling, the TDO cell and
+the TAP reset changed the architecture (its cases 1 to 6 in that order). The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -130,3 +130,38 @@ RTL and on the final netlist.
        Test-Logic-Reset still works. ``core_rst_n`` resets only the core side of the BIST logic,
        and a start request that a core reset meets is dropped rather than run twice.
      - ``+test=tap``, ``+test=resets``
+   * - 15
+     - Traffic that resumes in mid-frame after a BIST or a core reset, without a frame start. The
+       specification did not say which frame the beats after the BIST belong to, nor what the next
+       frames match against.
+     - medium
+     - No RTL change. The specification now says that a BIST leaves the frame going on (same
+       number and counters, no vectors until the next frame start, entries before the BIST lost),
+       and that after a core reset the beats count as frame 0. The reference model does the same.
+     - ``+test=resume`` (BIST after 1,000 of a frame's 2,000 signatures, the other 1,000 without a
+       frame start, then two full frames, and the same with a core reset), against the model
+   * - 16
+     - A core reset of one cycle, or shorter than a cycle, after LIMIT_X, LIMIT_Y and AGREE were
+       programmed. The active set returned to the defaults, and the APB side's new send became
+       active only at the next frame start, so the frames right after the reset ran on the
+       defaults.
+     - high
+     - The first configuration to arrive after a core reset becomes active one cycle later, and
+       ``s_axis_tready`` stays low until then. The reset still reaches every core flip-flop
+       asynchronously, however short it is.
+     - ``+test=config`` (limits programmed, then a reset across one edge and one between two
+       edges, traffic as soon as ready rises, STATUS.core_ready seen to fall and rise), against
+       the model. It fails on the RTL before the fix.
+   * - 17
+     - A reset of the sending side while the receiver loads the held data. ``cfg_held_*`` were
+       cleared by the APB reset and ``snap_held_*`` by the core reset, so they could change under
+       the receiver's loading edge.
+     - high
+     - The held registers have no reset and load only when their side starts a handshake, so a
+       reset drops only the request. After its reset a sender waits for its acknowledge
+       synchronizer before it loads again.
+     - An assertion in both receivers, active in every RTL run (held data unchanged from the edge at
+       which the first synchronizer stage takes the request until the load edge). ``+test=apb`` asserts
+       ``apb_presetn`` in the core's load cycle, and ``+test=resets`` ``core_rst_n`` in the APB
+       side's load cycle. Both fail on the RTL before the fix. The reset simulation of the final
+       netlist still shows no unknown control output.

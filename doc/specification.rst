@@ -805,14 +805,14 @@ between two rising edges. The beats wait at the intake from the reset on, so the
 ``s_axis_tready`` rises, and STATUS.core_ready must read 0 after each reset and 1 again after the
 sweep.
 
-The held data of both register crossings are checked by a checker module that the testbench binds
-to ``cfm_cfg_receiver`` and to ``cfm_apb_regs``, so it is active in every RTL run. The data must not
-change from the rise of the request until the receiver's load edge has passed, or until three
-receiver clock edges after the request falls without a load. A change ends the run with BENCH
-FAIL. The netlists have no such modules, so the binds attach nothing there, and the same bench files
-compile against them. The apb run ends with an APB reset in the core cycle that loads a
-configuration send, and the resets run with a core reset in the APB cycle that loads a counter
-snapshot. FRAME must then show that snapshot with its counters, or the one before with its own.
+The held data of both register crossings are checked by an assertion in each receiver
+(``cfm_cfg_receiver`` and ``cfm_apb_regs``), since the testbench does not reach inside the design.
+At every load edge the held data must be unchanged since the edge at which the first synchronizer
+stage took the request, so a change between the request and the load fails every RTL run. The
+simulator and sign-off count a failed assertion as a failed run. The apb run ends with an APB reset
+in the core cycle that loads a configuration send, and the resets run with a core reset in the APB
+cycle that loads a counter snapshot. FRAME must then show that snapshot with its counters, or the
+one before with its own.
 
 Residual risks
 ==============

@@ -254,6 +254,14 @@ module cfm_apb_regs
 
   assign snap_take = snap_request_sync & !snap_acknowledge;
 
+  // The held data must stay still from before the synchronized request rises until they are loaded,
+  // also when the core is reset meanwhile
+  held_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    snap_take |-> $stable({snap_held_frame, snap_held_signatures, snap_held_overflows, snap_held_matches,
+                           snap_held_conflicts, snap_held_no_matches, snap_held_rejects})
+               && $past($stable({snap_held_frame, snap_held_signatures, snap_held_overflows, snap_held_matches,
+                                 snap_held_conflicts, snap_held_no_matches, snap_held_rejects})));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_acknowledge <= 1'b0;

@@ -33,6 +33,12 @@ module cfm_cfg_receiver
 
   assign take = request_sync & !cfg_acknowledge;
 
+  // The held data must stay still from before the synchronized request rises until they are loaded,
+  // also when the APB side is reset meanwhile
+  held_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> $stable({cfg_held_limit_x, cfg_held_limit_y, cfg_held_agree})
+          && $past($stable({cfg_held_limit_x, cfg_held_limit_y, cfg_held_agree})));
+
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
