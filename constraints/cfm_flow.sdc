@@ -15,11 +15,13 @@ source $constraints/clocks.sdc
 source $constraints/boundary.sdc
 
 # Hold at the memory inputs
-# The flow's parasitic estimate reads hold at the memory inputs up to 0.11 ns better than sign-off's
-# extraction of the routed layout, and at other endpoints within 0.05 ns. The memories' clock pins
-# therefore get 0.1 ns more hold uncertainty than the clock, so that repair leaves its larger margin
-# there alone. Setup keeps the clock's uncertainty.
-set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "name == A_CLK"]
+# After global routing the flow reads hold at the memory inputs up to 0.13 ns better than sign-off's
+# extraction of the routed layout, because each input's long net spans its column of memories. At
+# other endpoints that repair stops on, the flow is within 0.1 ns. The memories' clock pins, the BIST
+# port's included, therefore get 0.1 ns more hold uncertainty than the clock, so that repair leaves
+# its larger margin at the memory inputs alone. Setup keeps the clock's uncertainty.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] \
+  -filter "name == A_CLK || name == A_BIST_CLK"]
 set_clock_uncertainty -hold 0.15 $memory_clock_pins
 
 # scan_mode stays free, but tap_tdo is timed from the falling edge as in functional use. The TDO clock

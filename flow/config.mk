@@ -69,10 +69,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
-# Hold repair keeps 0.1 ns above the flow's own estimate, twice the
-# largest difference from sign-off seen away from the memories. The memory
-# inputs get 0.1 ns more through their clock pins' hold uncertainty in the
-# flow's constraints.
+# Hold repair keeps 0.1 ns above the flow's own estimate, which covers the
+# difference from sign-off seen away from the memories. The memory inputs
+# get 0.1 ns more through their clock pins' hold uncertainty in the flow's
+# constraints.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
