@@ -11,7 +11,7 @@ source $constraints/boundary.sdc
 
 # Scan is off, so the reset synchronizers are in use and the TDO clock mux selects the inverted tap_tck
 set_case_analysis 0 [get_ports scan_mode]
-# Clock gates follow their functional enables
+# Scan is idle, so every flop takes its functional input and clock gates follow their functional enables
 set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
@@ -22,3 +22,14 @@ source $constraints/tap.sdc
 source $constraints/scan.sdc
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
+
+# Scan hops between clock domains carry nothing while scan_en is low, and the clocks are asynchronous
+# here. The hop out of each lockup latch, and from scan_in into a flop off core_clk, is therefore
+# bounded like a crossing.
+set lockup_latches [all_registers -level_sensitive -cells]
+set_max_delay -ignore_clock_latency $core_clk_period -from $lockup_latches
+set_false_path -hold -from $lockup_latches
+foreach capture {apb_pclk tap_tck} {
+  set_max_delay -ignore_clock_latency [set ${capture}_period] -from [get_ports scan_in*] -to [get_clocks $capture]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks $capture]
+}

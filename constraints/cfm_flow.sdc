@@ -36,3 +36,21 @@ source $constraints/tap.sdc
 source $constraints/scan.sdc
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
+
+# Scan hops between clock domains, and the scan pins into flops off core_clk, are bounded like a
+# crossing, because the periods here are the functional ones and the clocks are asynchronous. Scan
+# shift times the hops at its common 25 MHz.
+set lockup_latches [all_registers -level_sensitive -cells]
+set_max_delay -ignore_clock_latency $core_clk_period -from $lockup_latches
+set_false_path -hold -from $lockup_latches
+foreach capture {apb_pclk tap_tck} {
+  set_max_delay -ignore_clock_latency [set ${capture}_period] -from $scan_inputs -to [get_clocks $capture]
+  set_false_path -hold -from $scan_inputs -to [get_clocks $capture]
+}
+
+# With scan_mode free each reset also reaches its flops straight from the pin. That leg keeps the
+# functional bound, so the reset tree is still built to meet one period.
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $tap_tck_period -from [get_ports por_n]
+set_false_path -hold -from [get_ports por_n]

@@ -22,3 +22,12 @@ source $constraints/tap.sdc
 source $constraints/scan.sdc
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
+
+# With scan_mode high each reset reaches its flops straight from the pin, and the tester drives it
+# like a scan pin, so recovery and removal are timed against the 25 MHz clocks
+set core_clk_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_clk_outside -max [expr {0.5 * $core_clk_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_clk_outside -min 0 [get_ports core_rst_n]
+set tap_tck_outside [at_mean_arrival tap_tck]
+set_input_delay {*}$tap_tck_outside -max [expr {0.5 * $tap_tck_period}] [get_ports por_n]
+set_input_delay {*}$tap_tck_outside -min 0 [get_ports por_n]
