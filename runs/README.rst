@@ -75,6 +75,15 @@ step.
      - 0
      - 53.9%
      - `third sign-off <05-third-signoff.rst>`_
+   * - 7
+     - GDS, sign-off
+     - 0 (+0.513, sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `hold at the memories <06-hold-at-the-memories.rst>`_
 
 Run 6 is the one that the README's figures come from: layout built from commit f34b06e, sign-off
 command 1.6d, verdict SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the
