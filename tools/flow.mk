@@ -54,7 +54,7 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture equiv-placed
+.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture routed-picture equiv-placed
 
 # The flow reads the constraints once, when it loads the netlist, so a
 # change to either starts it from there. Both are copied only when their content differs, so
@@ -133,3 +133,9 @@ layout-picture: $(FLOW_WORK)/results/placed.def
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_WORK)/placed \
 	QT_QPA_PLATFORM=offscreen openroad -exit $(ROOT)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	ls $(FLOW_WORK)/placed_*.png
+
+# Small picture of the routed layout for the README, committed with this rule
+routed-picture: $(FLOW_WORK)/results/final.def
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_WORK)/routed PICTURE_PIXELS=440 \
+	QT_QPA_PLATFORM=offscreen openroad -exit $(ROOT)/flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1
+	cp $(FLOW_WORK)/routed_cells.png runs/cfm_routed.png
