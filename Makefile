@@ -40,6 +40,7 @@ ci:
 # A failed build stops the build, but every check still runs, on whatever
 # layout is there, and the summary at the end lists each result.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 signoff:
 	@status=0; results=""; \
@@ -59,6 +60,12 @@ signoff:
 	step "floorplan of final DEF" python3 scripts/check_floorplan.py $(FLOW_WORK)/results/final.def \
 	  --config flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)); \
 	step "supply taps on abstract" python3 scripts/check_lef_taps.py $(BUILD)/handoff/cfm.lef; \
+	step "ports of hand-off views" python3 scripts/check_views.py --lef $(BUILD)/handoff/cfm.lef \
+	  $(foreach corner,slow typ fast,--lib $(BUILD)/handoff/cfm_$(corner).lib) --netlist $(BUILD)/handoff/cfm.v; \
+	for corner in $(SIGNOFF_CORNERS); do \
+	  step "parasitics, $${corner%%_*} corner" python3 scripts/compare_spef.py $(BUILD)/handoff/cfm_$${corner%%_*}.spef \
+	    $(BUILD)/signoff/cfm/parasitics/$$corner.spef; \
+	done; \
 	echo "== make signoff: results"; \
 	printf '%s' "$$results"; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \
