@@ -3,78 +3,192 @@ Integration notes
 =================
 
 The matcher is one flat hard block, ``cfm``, of 2,596.86 by 1,731.24 um, routed on Metal1 to
-Metal5 with its supply straps on TopMetal1. This note lists what the chip needs from the block's
-views and what the block needs from the chip. Ports, registers and budgets are in the interface
-description, and the floorplan and power grid in the specification.
+Metal5 with its supply straps on TopMetal1. It holds 12 SRAM macros in two columns of six and about
+31,730 standard cells. This note gives what the chip needs from the block and what the
+block needs from the chip. Ports, registers and budgets are in the interface description, and the
+floorplan and power grid in the specification. Figures name the layout run that gave them (run 9, built by
+``make signoff`` from a clean checkout of release 1.0, in the run records).
 
-Views
-=====
-
-``make handoff`` writes the views of the routed block into ``build/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - file
-     - contents and how it is made
-   * - ``cfm.gds``
-     - the merged GDS of the routed block, with the kit's SRAM and standard-cell layouts
-   * - ``cfm.lef``
-     - abstract with the pins on their edges (feature input west, vector output east, APB, TAP
-       and scan south) and the VDD and VSS straps on TopMetal1 as pins; occupied layers are bloated
-       to obstructions
-   * - ``cfm_slow.lib``, ``cfm_typ.lib``, ``cfm_fast.lib``
-     - timing models at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, each
-       written in a session with that corner alone and from the functional constraints without
-       their driving cells
-   * - ``cfm.v``
-     - the final netlist, scan included
-   * - ``cfm.spef``
-     - parasitics of the final layout from the flow's extraction
-   * - ``cfm_func.sdc``, ``cfm_bist.sdc``, ``cfm_shift.sdc``, ``cfm_capture.sdc``
-     - the constraints of each mode, written flat from the routed design
-
-The timing models leave out the crossing bounds between the three clocks, which stay inside the
-block. The LEF carries no antenna values, so the chip must protect the block's input pins with its
-own diodes where its wires are long.
-
-Supplies
-========
+Supplies and taps
+=================
 
 The block's supply pins are its TopMetal1 straps, 8 um wide on a 75.6 um pitch, each VSS strap
 12 um east of its VDD strap. Nothing of the block is on TopMetal2, which carries the chip's grid.
-The chip must connect each rail to TopMetal2 at least at the five taps that the specification lists
-(a quarter and three quarters of the die in both directions, and its middle). The block's own
-static drop from those taps was 0.58% at BIST power (sign-off run 6), against the 1.6% that the requirement's 2% at
-1.25 times that power leaves. The requirement's limit is for the block and the chip's grid
-together, so the chip's own drop to the taps adds to this figure.
+The chip must join each rail to TopMetal2 at least at these five taps, one at a quarter and three
+quarters of the die in both directions and one in its middle.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-``core_clk``, ``apb_pclk`` and ``tap_tck`` are asynchronous to one another. ``core_clk`` enters on
-the west edge beside the feature input, and the feature input's budgets count from the edge at the
-``core_clk`` pin, insertion included. The other budgets count from the mean clock arrival at the
-port registers, which the timing models give.
+   * - tap
+     - VDD (x, y in um)
+     - VSS (x, y in um)
+   * - (W/4, H/4)
+     - 660.16, 432.81
+     - 672.16, 432.81
+   * - (3W/4, H/4)
+     - 1,945.36, 432.81
+     - 1,957.36, 432.81
+   * - (W/2, H/2)
+     - 1,264.96, 865.62
+     - 1,276.96, 865.62
+   * - (W/4, 3H/4)
+     - 660.16, 1,298.43
+     - 672.16, 1,298.43
+   * - (3W/4, 3H/4)
+     - 1,945.36, 1,298.43
+     - 1,957.36, 1,298.43
 
-``por_n`` is the chip's power-on reset. It must be asserted at power-up and never by a system
-reset, because it alone resets the test access port (IEEE 1149.1 forbids a system reset from
-initializing the TAP controller). ``core_rst_n`` and ``apb_presetn`` reset their own domains and
-may be asserted alone at any time.
+Fed at these taps alone, the block's own static drop at BIST power (89.5 mW, the heaviest load)
+was 0.67% on VDD and 0.83% on VSS in run 9. The requirement allows 2% per rail at 1.25 times
+that power, which leaves 1.6% at BIST power for the block and the chip's grid together, so the
+chip's own drop to the taps adds to these figures. The macros' share of the power (76.2 mW)
+comes from the SRAM Liberty models and is an estimate.
 
-TDO changes on the falling edge of ``tap_tck`` and is held for a full period, so the chip's TAP
-chain samples it on the next rising edge. The block's output budget for ``tap_tdo`` is counted from
-the falling edge.
+Clocks
+======
 
-Test
+``core_clk`` (117.5 MHz), ``apb_pclk`` (50 MHz) and ``tap_tck`` (25 MHz) are asynchronous to one
+another, and every crossing between them is inside the block. In the scan modes the tester drives
+all three at 25 MHz in phase. The timing models leave the crossing bounds out, so the chip sees
+three independent clocks.
+
+``core_clk`` enters on the west edge beside the feature input. Its tree has an early branch of its
+own for the intake registers and the ``s_axis_tready`` flip-flop, which hang straight off a root
+buffer at the pin with 0.21 ns of insertion, against 1.98 ns for the rest of the core. The
+chip must therefore clock the saliency unit's side of the feature port from the same source as
+``core_clk`` and budget the port from the edge at the pin, as below.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Any
+reset may be asserted alone at any time. What each one does alone is given in the interface
+description, Resets. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect when asserted alone
+   * - ``core_rst_n``
+     - Clears the core (pipeline, FIFO, counters, frame number) and the core side of the BIST, and
+       runs the 512-cycle sweep. ``s_axis_tready`` stays low until the sweep has ended and the APB
+       side's configuration has arrived, so the core needs ``apb_pclk`` running and ``apb_presetn``
+       released before it takes traffic. The APB registers and the TAP are untouched.
+   * - ``apb_presetn``
+     - Returns the limits to their defaults and clears the received counters. The core goes on,
+       and the defaults reach it as a new configuration at its next frame start.
+   * - ``por_n``
+     - Resets the TAP alone. It is the chip's power-on reset and must never come from a system
+       reset, because IEEE 1149.1 forbids a system reset from initializing the TAP. The block has
+       no TRST pin.
+
+A held value crossing between domains is never cleared by its sender's reset, so a reset of one
+domain cannot corrupt what the other is loading.
+
+Port timing
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - ports
+     - edge
+     - budget outside the block
+   * - ``s_axis_*`` (feature input)
+     - west
+     - 65% of the core clock period, counted from the clock edge at the ``core_clk`` pin. The
+       block keeps 2.98 ns for ``s_axis_tready`` to leave, insertion included, which rests on the
+       early branch.
+   * - ``m_axis_*`` (vector output)
+     - east
+     - 45% each way, counted from the mean clock arrival at the port registers
+   * - ``apb_*``, ``tap_*``, ``scan_*``
+     - south
+     - 50% of their clock, from the mean arrival at the port registers. ``tap_tdo`` counts from
+       the falling edge of ``tap_tck``.
+
+The budgets hold in every mode at the slow, typical and fast corners, with every input driven as by
+``sg13g2_buf_4`` and every output loaded with 20 fF. In run 9 the block left 2.02 ns from the
+falling edge of ``tap_tck`` to ``tap_tdo`` at the slow corner, so TDO is stable well before the
+next rising edge, where the chip's TAP chain samples it.
+
+Scan
 ====
 
-The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]`` with 755 or 756 flip-flops each.
-In both scan modes ``scan_mode`` is high and the tester drives all three clocks at 25 MHz in phase.
-Chain 0 starts with the ``tap_tck`` segment, whose first cell is the TDO flip-flop, and crosses to
-``apb_pclk`` and then ``core_clk`` through lockup latches. The chain description lists every cell.
+The block has 8 chains from ``scan_in[i]`` to ``scan_out[i]`` with 755 or 756
+flip-flops each. The chain description lists the cells of each chain in shift order, its clock
+domains and its lockup latches. To shift:
 
-BIST is started through the TAP (instruction BIST_START, then Run-Test/Idle) and read with
-BIST_STATUS. It runs for 5,640 core cycles, including the drain of the pipeline and the sweep that
-clears the tables, during which ``s_axis_tready`` stays low.
+1. Hold ``scan_mode`` high for the whole test. This bypasses the reset synchronizers (the resets
+   then come straight from their pins) and gives the TDO flip-flop the uninverted ``tap_tck``.
+2. Hold ``core_rst_n``, ``apb_presetn`` and ``por_n`` high, since a reset pin now clears its
+   flip-flops at once.
+3. Set ``scan_en`` high to shift, and low for the capture pulse. The clock gates are open while
+   ``scan_en`` is high.
+4. Pulse all three clocks together at 25 MHz. Chain 0 starts with the ``tap_tck`` segment, whose
+   first cell is the TDO flip-flop, then passes through a lockup latch into ``apb_pclk`` and
+   through another into ``core_clk``. The other chains are ``core_clk`` only.
+
+The chain description is generated from the routed layout of run 9, and the scan shift simulation
+flushed every chain of that layout's netlist with no wrong or unknown bit.
+
+Memory BIST
+===========
+
+BIST runs March C- on all 12 macros at once. It is started and read through the TAP alone
+(instruction BIST_START, Run-Test/Idle, then BIST_STATUS), with the sequence and the status bit of
+each macro given in the interface description, Test access port. A run takes 5,640 core cycles
+(48.0 us at 117.5 MHz), including the drain of the pipeline and the sweep that clears the tables,
+during which ``s_axis_tready`` stays low. The run record of run 9 gives the final netlist's run with
+every macro passing and a run with one macro stuck, which BIST reports as failed.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block into ``build/handoff/``. None is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - file
+     - built from
+     - checked by
+   * - ``cfm.gds``
+     - the flow's GDS merge of the routed layout with the kit's SRAM and standard-cell layouts
+     - sign-off's DRC (main rules and wells) and LVS on run 9; the kit's extra rule sets as
+       the run record says
+   * - ``cfm.lef``
+     - an abstract of the routed database: pins on their edges (feature input west, vector output
+       east, APB, TAP and scan south), the VDD and VSS straps on TopMetal1 as pins, occupied layers
+       blocked whole
+     - our own check that every locked supply tap lies on a TopMetal1 pin shape of its net (10 of
+       10 in run 9)
+   * - ``cfm.v``
+     - the final netlist of the routed database, scan included
+     - sign-off's gate-level runs of all 12 testbench runs from four starts, and its equivalence
+       with the RTL (scan held off)
+   * - ``cfm_typ.spef``, ``cfm_slow.spef``, ``cfm_fast.spef``
+     - an extraction of the routed database with the kit's nominal rules. The slow and fast files
+       scale its capacitance by 1.12 and 0.88, as sign-off's corners do, with resistance nominal.
+     - total capacitance against sign-off's own extraction of the same layout (within 2.5% in capacitance and 0.4% in resistance at each corner, checked by make signoff)
+   * - ``cfm_slow.lib``, ``cfm_typ.lib``, ``cfm_fast.lib``
+     - timing models at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, each
+       written in a session with that corner's libraries and parasitics alone, from the functional
+       constraints without their driving cells
+     - read back by the timer without error. Their port figures were not compared with sign-off's.
+   * - ``cfm_func.sdc``, ``cfm_bist.sdc``, ``cfm_shift.sdc``, ``cfm_capture.sdc``
+     - the constraints of each mode, written flat from the routed database, with the port budgets
+       resolved against its clock tree
+     - the mode constraints that they are written from are the ones sign-off judged; the written
+       files were not timed again
+
+The timing models leave out the crossing bounds between the three clocks, which stay inside the
+block. Their figures at the memory pins rest on the SRAM Liberty models, as do the power and IR
+drop figures above, and are estimates. The LEF carries no antenna values, so the chip must protect
+the block's input pins with its own diodes where its wires are long.

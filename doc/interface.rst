@@ -423,26 +423,152 @@ other state. It has no tri-state.
      - sticky fail bit of each macro, by macro number
 
 Macro numbers follow the tables. Way w of table set A is macro w, way w of set B is macro
-WAYS + w, and the grid macros are 2 WAYS and 2 WAYS + 1. With five ways the grid macros are 10 and
-11. Fail bits change only while running is 1, so they are read once done is 1.
-Status crosses from the core through synchronizers, so a capture shows it as it was about three TCK
-cycles earlier.
+WAYS + w, and the grid macros are 2 WAYS and 2 WAYS + 1. Fail bits change only while running is 1,
+so they are read once done is 1. With five ways the status bits name these instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 44 20 12
+
+   * - status bit
+     - macro
+     - instance
+     - role
+     - size
+   * - 2
+     - 0
+     - ``u_core.g_way[0].u_way.u_sram_a.u_macro``
+     - table set A, way 0
+     - 512x64
+   * - 3
+     - 1
+     - ``u_core.g_way[1].u_way.u_sram_a.u_macro``
+     - table set A, way 1
+     - 512x64
+   * - 4
+     - 2
+     - ``u_core.g_way[2].u_way.u_sram_a.u_macro``
+     - table set A, way 2
+     - 512x64
+   * - 5
+     - 3
+     - ``u_core.g_way[3].u_way.u_sram_a.u_macro``
+     - table set A, way 3
+     - 512x64
+   * - 6
+     - 4
+     - ``u_core.g_way[4].u_way.u_sram_a.u_macro``
+     - table set A, way 4
+     - 512x64
+   * - 7
+     - 5
+     - ``u_core.g_way[0].u_way.u_sram_b.u_macro``
+     - table set B, way 0
+     - 512x64
+   * - 8
+     - 6
+     - ``u_core.g_way[1].u_way.u_sram_b.u_macro``
+     - table set B, way 1
+     - 512x64
+   * - 9
+     - 7
+     - ``u_core.g_way[2].u_way.u_sram_b.u_macro``
+     - table set B, way 2
+     - 512x64
+   * - 10
+     - 8
+     - ``u_core.g_way[3].u_way.u_sram_b.u_macro``
+     - table set B, way 3
+     - 512x64
+   * - 11
+     - 9
+     - ``u_core.g_way[4].u_way.u_sram_b.u_macro``
+     - table set B, way 4
+     - 512x64
+   * - 12
+     - 10
+     - ``u_core.u_grid.u_grid_sram0.u_macro``
+     - grid 0
+     - 512x32
+   * - 13
+     - 11
+     - ``u_core.u_grid.u_grid_sram1.u_macro``
+     - grid 1
+     - 512x32
 
 Starting BIST and reading the result
 ------------------------------------
 
-From Test-Logic-Reset, the sequence below starts one BIST and reads its status. TMS is given edge
-by edge.
+From Test-Logic-Reset, the sequence below starts one BIST and reads its status. It needs
+``por_n`` and ``core_rst_n`` released, ``core_clk`` running at up to 117.5 MHz and ``tap_tck`` at up
+to 25 MHz. The APB side and the feature stream may be idle or held in reset. Each row is one rising
+edge of ``tap_tck``, with TMS and TDI set up before it. TDO changes on the falling edge, so the
+tester samples it on the next rising edge.
 
-1. TMS 0, 1, 1, 0, 0 reaches Shift-IR. Shift 0100 (TDI 0, 0, 1, 0) with TMS high on the last bit,
-   then TMS 1 (Update-IR) and TMS 0 (Run-Test/Idle). The request is raised here.
-2. Wait. The BIST takes about 5,700 core cycles (about 49 us), well under the limit of 50,000.
-3. TMS 1, 1, 0, 0 reaches Shift-IR. Shift 0101 with TMS high on the last bit, then 1, 0.
-4. TMS 1, 0, 0 reaches Shift-DR through Capture-DR. Shift 14 bits, the last with TMS high. The
-   first bit out is done.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
 
-A pass reads done = 1, running = 0 and fail = 0. Staying in Run-Test/Idle does not request another
-run. A second request while a BIST runs is acknowledged and ignored.
+   * - edges
+     - TMS
+     - TDI
+     - state after the edges, and what happens
+   * - 1
+     - 0
+     - x
+     - Run-Test/Idle
+   * - 2 to 5
+     - 1, 1, 0, 0
+     - x
+     - Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR. The instruction register has captured
+       0001.
+   * - 6 to 9
+     - 0, 0, 0, 1
+     - 0, 0, 1, 0
+     - shifts BIST_START (0100, LSB first) and leaves for Exit1-IR. TDO gives 1, 0, 0, 0.
+   * - 10, 11
+     - 1, 0
+     - x
+     - Update-IR selects BIST_START, and entering Run-Test/Idle raises the start request
+   * - 12 to 1,261
+     - 0
+     - x
+     - wait in Run-Test/Idle for 1,250 TCK cycles (50 us). The run takes 5,640 core cycles
+       (48.0 us at 117.5 MHz) from the request, including the drain and the sweep. The crossings
+       add a few core and TCK cycles.
+   * - next 4
+     - 1, 1, 0, 0
+     - x
+     - Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR
+   * - next 4
+     - 0, 0, 0, 1
+     - 1, 0, 1, 0
+     - shifts BIST_STATUS (0101) and leaves for Exit1-IR
+   * - next 3
+     - 1, 1, 0
+     - x
+     - Update-IR selects BIST_STATUS, then Select-DR-Scan and Capture-DR, which captures the
+       status
+   * - next 1
+     - 0
+     - x
+     - Shift-DR. From the falling edge after it, TDO gives status bit 0 (done).
+   * - next 14
+     - 0 (13 times), then 1
+     - x
+     - shifts the 14 status bits out, bit 0 first, and leaves for Exit1-DR. The tester samples
+       bit k at the k-th of these edges (from 1).
+   * - next 2
+     - 1, 0
+     - x
+     - Update-DR, Run-Test/Idle. Entering Run-Test/Idle with BIST_STATUS selected starts nothing.
+
+A passing run reads the TDO bits 1, 0 and then twelve 0s (done 1, running 0, no fail bit). A
+tester that cannot wait a fixed time can repeat the status read from Capture-DR until done reads 1.
+Status crosses from the core through synchronizers, so a capture shows it as it was about three TCK
+cycles earlier.
+
+Staying in Run-Test/Idle does not request another run. A second request while a BIST runs is acknowledged and ignored.
 
 Resets
 ======

@@ -222,8 +222,8 @@ accepts the beat into S0 (edge 0).
 
 Counting edge by edge, the beat is in S0 after edge 0, in S1 after edge 1, and so on, and its vector
 is in the output register after edge 7. The latency without contention is therefore 7 core cycles,
-within the limit of 8. The count rests on the plan's stages. We will recheck it against the RTL's
-stages once the RTL lands, and the workload run measures it (figure latency_cycles).
+within the limit of 8. The workload run measures it on the RTL and on both netlists (figure
+latency_cycles), and finds 7.
 
 Frame-start hold
 ----------------
@@ -506,9 +506,9 @@ track grid.
    * - macros (10 x 150,102 + 2 x 79,720)
      - 1,660,460 um2
    * - standard cells as placed and routed, fill left out
-     - 711,600 um2
+     - 661,300 um2
    * - utilization of the routed layout
-     - 53.9%
+     - 52.7%
 
 Macro block
 -----------
@@ -607,8 +607,8 @@ The SRAM Liberty models give about 69 pJ per read and 80 pJ per write of a 512x6
 117.5 MHz the macros draw roughly 100 mW, plus the logic. These figures rest on the SRAM Liberty
 models and are estimates. The design review estimated a drop of 7 to 14 mV against the 19 mV
 allowed. Sign-off's static analysis of the routed layout, with the BIST run's activity and the five
-taps per rail as the sources, measured 6.7 mV (0.56%) on VDD and 6.8 mV (0.57%) on VSS, against the
-limit of 1.6%. That figure rests on the SRAM Liberty models and is an estimate in the same sense.
+taps per rail as the sources, measured 8.0 mV (0.67%) on VDD and 9.9 mV (0.83%) on VSS on the
+layout of release 1.0, against the limit of 1.6%. That figure rests on the SRAM Liberty models and is an estimate in the same sense.
 
 Area plan
 =========
@@ -645,9 +645,12 @@ than this estimate because the logic around the flip-flops came out smaller. Wit
 timing repair and hold repair to a margin of 0.1 ns, the first routed layout had 31,823 cells and
 653,400 um2 (fill left out), within 3% of the planned 31,000 cells. We therefore kept WAYS at 5,
 which also gives the 12 macros that the requirements name. Hold repair to a margin of 0.2 ns, which
-the memories' inputs needed at sign-off, added about 5,000 delay cells and buffers, so the layout
-now holds 36,817 cells and 711,600 um2, 19% more cells than planned. Each way more or less (WAYS of 4 or 6) changes the
-macro area by 300,204 um2 and the core area by about 13%.
+the memories' inputs needed at sign-off, added about 5,000 delay cells and buffers (36,817 cells).
+That margin is needed at the memory inputs alone, where the flow's parasitic estimate is up to
+0.13 ns optimistic, so the release repairs them to 0.2 ns and every other endpoint to 0.1 ns. Its
+layout holds 29,343 cells as placed (before the clock tree, the measure of the plan) and 31,730 as
+routed, with 661,300 um2 of cells (fill left out), within 3% of the plan. Each way more or less
+(WAYS of 4 or 6) changes the macro area by 300,204 um2 and the core area by about 13%.
 
 RTL freeze
 ==========
@@ -657,7 +660,8 @@ review or a failing test, and goes through the ECO rules of the requirements. At
 synthesized netlist held 23,300 cells, and the first placement of it on the designed floorplan had
 a standard-cell area that, with the macros, filled 51.8% of the core. The outline that 52%
 utilization gives on a 3:2 die was therefore kept as it was placed: a die of 2,596.86 x 1,731.24 um
-(4.50 mm2) with the core of 2,576.64 x 1,708.56 um. The routed layout fills 53.9% of it. The chip
+(4.50 mm2) with the core of 2,576.64 x 1,708.56 um. The routed layout of release 1.0 fills 52.7% of
+it. The chip
 feeds each supply rail at the five taps on TopMetal1 that the power grid section gives, at these
 points of the routed layout.
 
@@ -837,14 +841,21 @@ Residual risks
   cycle around a change of ``A_BIST_EN`` is not kept in that one case. The testbench's SRAM models
   leave that case out of their check. The first reads after such a reset are sweep writes of 0 to
   every word, so no stored data is relied on.
-* Two mutants of the RTL survive that change no output (one grid address bit inverted on every
-  traffic access, and the occupancy bucket's bit 0 inverted on every read and update), and one that
-  holds ready low one cycle longer behind a held frame-start beat, which stays within the 6 stall
-  cycles and 997 signatures per 1,000 cycles that this document allows.
+* Four mutants of the RTL survive sign-off's draw. Three change no output: one grid address bit
+  inverted on every traffic access (the grid is only ever read at the address it was written at),
+  the occupancy bucket's bit 0 inverted on every read and update (a fixed permutation of the
+  buckets), and the pending flag of the configuration set on every cycle without a load (the pending
+  registers always hold the last value received, so reloading the active set from them at every
+  frame start changes nothing). The fourth holds ready low one cycle longer behind a held
+  frame-start beat, which stays within the 6 stall cycles and 995 signatures per 1,000 cycles that
+  this document allows, so no test can tell it from the design.
 * Frames shorter than about 30 core cycles can lose their counter snapshot, which the FRAME register
   shows. A frame of one signature also costs up to 6 stall cycles, so a stream of very short frames
   runs at a fraction of the full rate.
 * About 11% of the entries overflow at 2,048 signatures a frame with five ways, on random
   signatures. Real census signatures cluster more, and the hash has not been tried on them.
+* The kit's extra DRC rule sets are not part of the sign-off configuration, as at a release of over
+  10,000 cells, and ran once on the release GDS (see the run records). The density rules are not
+  run on the block, which has no metal fill; the chip fills after placing it.
 * The cell and power figures rest on estimates and on the SRAM Liberty models. The IR drop was measured on
   the routed layout with the activity of the BIST run.

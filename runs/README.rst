@@ -84,9 +84,16 @@ step.
      - 0
      - 52.7%
      - `hold at the memories <06-hold-at-the-memories.rst>`_
+   * - 8
+     - GDS, sign-off
+     - 0 (+0.337, sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `release layout <07-release-layout.rst>`_
 
-Run 6 is the one that the README's figures come from: layout built from commit f34b06e, sign-off
-command 1.6d, verdict SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the
-sign-off command wrote with its record option. ``make signoff`` at commit d776be0 then ran the
-sign-off command on the same layout in place, with SIGNOFF PASS and the record check passing, and
-every project check of its own passed.
+The README's figures come from run 9, ``make signoff`` on a clean checkout of release 1.0, which
+rebuilt the layout of run 8. Its recorded figures are in ``signoff.csv``, which the sign-off command
+wrote with its record option on run 8's layout.

@@ -4,16 +4,16 @@ cfm,bench_bist_end_ns,53424
 cfm,bench_bist_start_ns,5427
 cfm,bench_latency_cycles,7
 cfm,bench_signatures_per_kcycle,998
-cfm,cell_area_um2,660041
+cfm,cell_area_um2,661336
 cfm,core_area_um2,4.40234e+06
 cfm,die_area_um2,4.49579e+06
-cfm,excepted_endpoints,13772
-cfm,exceptions,15
-cfm,hold_slack_ns,0.070378
+cfm,excepted_endpoints,1772
+cfm,exceptions,23
+cfm,hold_slack_ns,0.048698
 cfm,max_delays_ns,68.51
 cfm,period_ns,8.51
-cfm,power_mw,89.6817
-cfm,setup_slack_ns,0.513039
+cfm,power_mw,89.5281
+cfm,setup_slack_ns,0.337416
 cfm,synth_cells,22744
-cfm,timed_endpoints,69180
-cfm,wire_length_um,2.43542e+06
+cfm,timed_endpoints,69176
+cfm,wire_length_um,2.46122e+06

@@ -35,7 +35,13 @@ max_fanout = 8
 max_slew_ns = 2.5074
 max_delay_ns = 40.0
 
-# Handshake and status bits, each through its own cfm_sync pair
+# In the scan modes the resets reach their flops straight from the pins, and the tester drives them
+# like the scan pins, with half of the 40 ns period outside the block
+[[timing.port]]
+name = ["core_rst_n", "por_n"]
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+
 # The intake registers and the ready flop hang on an early branch of the core_clk tree, because the
 # feature port's budgets count from the clock pin and ready must leave the block within 2.98 ns of it
 [[timing.offset]]
@@ -43,10 +49,12 @@ name = ["u_core.u_intake.s0_beat*", "u_core.u_intake.s0_valid*", "u_core.u_intak
 reason = "clocked early on purpose so that the feature port meets its budgets counted from the clock pin"
 
 # The kit's extra DRC rules take over an hour on this die; they are left out as at a release of
-# over 10,000 cells, and the main rules, wells and density run in full
+# over 10,000 cells, and the main rules and wells run in full. The block has no metal fill, so the
+# density rules are left to the chip, which fills after placing it.
 [decks]
 extra_rules = false
 
+# Handshake and status bits, each through its own cfm_sync pair
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cfg_request", "u_cfg_receiver.cfg_acknowledge", "u_snapshot_sender.snap_request", "u_apb_regs.snap_acknowledge", "u_core.u_sweep.core_ready"]
