@@ -533,9 +533,10 @@ tester samples it on the next rising edge.
    * - 12 to 1,261
      - 0
      - x
-     - wait in Run-Test/Idle for 1,250 TCK cycles (50 us). The run takes 5,640 core cycles
-       (48.0 us at 117.5 MHz) from the request, including the drain and the sweep. The crossings
-       add a few core and TCK cycles.
+     - wait in Run-Test/Idle for at least 5,700 ``core_clk`` cycles, which at 117.5 MHz and
+       25 MHz is 1,250 TCK cycles (50 us). The run takes 5,640 core cycles (48.0 us) from the
+       request, including the drain and the sweep, and the crossings add a few core and TCK
+       cycles.
    * - next 4
      - 1, 1, 0, 0
      - x

@@ -153,9 +153,33 @@ Kit's extra DRC rules
 =====================
 
 The command's drc check ran once more on this GDS with the extra rule sets switched on, in its own
-output folder with its time-outs raised eightfold. Set 2 finished with no marker after 28 minutes.
-The other sets were still running when release 1.0 was committed; their results are added here
-when they finish.
+output folder with its time-outs raised eightfold. Run 9's GDS is the same layout (see its record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - rule set
+     - markers
+     - time
+   * - 1
+     - 0
+     - 35 min
+   * - 2
+     - 0
+     - 28 min
+   * - 3
+     - 0
+     - 26 min
+   * - 5
+     - 0
+     - 13 min
+   * - 0
+     - not finished
+     - still running after 100 min
+   * - 4
+     - not finished
+     - still running after 100 min
 
 The project's own checks passed on this layout: the scan shift simulation through all 8 chains, the
 reset simulation, their self-tests, the floorplan check, the supply taps on the abstract, the ports

@@ -93,7 +93,16 @@ step.
      - 0
      - 52.7%
      - `release layout <07-release-layout.rst>`_
+   * - 9
+     - GDS, sign-off (clean checkout)
+     - 0 (+0.337, sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `clean checkout <08-clean-checkout.rst>`_
 
-The README's figures come from run 9, ``make signoff`` on a clean checkout of release 1.0, which
-rebuilt the layout of run 8. Its recorded figures are in ``signoff.csv``, which the sign-off command
+The README's figures come from run 9, ``make signoff`` on a clean checkout of release 1.0 (commit
+d3cdd29), which rebuilt the layout of run 8 exactly and gave SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the sign-off command
 wrote with its record option on run 8's layout.

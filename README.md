@@ -13,10 +13,12 @@ register file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. Every measured figure below comes from run 9: `make
-signoff` on a clean checkout of that commit with an empty build folder, which rebuilt synthesis,
-the layout, the hand-off views and the sign-off run from the committed files. Its verdict is
-**SIGNOFF PASS**. Rows that name the testbench were measured by sign-off's runs of it in that same
+Release 1.0 is commit d3cdd29, tagged `v1.0`. Every measured figure below comes from run 9:
+`make signoff` on a clean checkout of that commit with an empty build folder, which rebuilt
+synthesis, the layout, the hand-off views and the sign-off run from the committed files, and
+passed every step. Its verdict is **SIGNOFF PASS**. Run 9's layout is identical to that of run 8,
+built from the same files in the working checkout. The commits after d3cdd29 change only records
+and documents. Rows that name the testbench were measured by sign-off's runs of it in that same
 run. The runs and their records are in [runs/](runs/README.rst).
 
 | target | specification | measured | source |
@@ -47,7 +49,7 @@ fast corners with extracted parasitics and 5% OCV, port budgets, clock skew at t
 slew, capacitance and fanout, placement, grid, antennas, routing, power and static IR drop at the
 five locked taps per rail, the locked goals (die area, rate, latency, BIST cycles), DRC with the
 kit's main rules and wells, and LVS. The sign-off command's verdict is
-**SIGNOFF PASS** (30 checks passed, among them the record check against `runs/signoff.csv`; frozen, rebuilt, levels and faults do not apply). The project's own checks passed too: the scan shift simulation
+**SIGNOFF PASS** (29 checks passed, among them the record check against `runs/signoff.csv`; frozen, rebuilt, levels and faults do not apply, and lock had nothing to compare in a checkout outside the project's folder, while it passed in the working checkout on the same commit). The project's own checks passed too: the scan shift simulation
 through all 8 chains, the reset simulation, their self-tests, the floorplan check and the supply
 taps on the abstract. The second design review's six cases are closed, each with its run, in the
 [design review](doc/design_review.rst).
@@ -56,8 +58,8 @@ Open:
 
 - The kit's extra DRC rule sets are left out of the sign-off configuration, as the command does for
   a release of over 10,000 cells, because they take over an hour on this die. They were run once,
-  with the command's drc check, on the GDS of run 8, which is the same layout; the record of run 8
-  gives each set's result.
+  with the command's drc check, on the GDS of run 8, which is the same layout. Sets 1, 2, 3 and 5
+  gave no marker; the record of run 8 gives the state of sets 0 and 4.
 - The kit's density rules were not run. The block has no metal fill, and the chip fills after
   placing it.
 - Four mutants survive sign-off's draw within its bars. Three change no output, and one keeps
@@ -65,6 +67,9 @@ Open:
   reset that cuts a BIST short does not keep the memories' idle cycle around `A_BIST_EN`. Both are
   residual risks in the specification.
 - The power, IR drop and the timing at the memory pins rest on the SRAM Liberty models.
+
+Each of these stands in `signoff/pending` with its figure, as a row of the project's own that no
+sign-off check reads.
 
 ## Documents
 
