@@ -105,4 +105,6 @@ step.
 
 The README's figures come from run 9, ``make signoff`` on a clean checkout of release 1.0 (commit
 d3cdd29), which rebuilt the layout of run 8 exactly and gave SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the sign-off command
-wrote with its record option on run 8's layout.
+wrote with its record option on run 8's layout, and wrote again unchanged in a full run on the same
+layout in the working checkout at commit 5dca5ae, whose verdict was SIGNOFF PASS with the lock check
+passing too (29 checks).
