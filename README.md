@@ -48,10 +48,13 @@ with the RTL, crossings and structure, setup and hold in the four modes at the s
 fast corners with extracted parasitics and 5% OCV, port budgets, clock skew at the port registers,
 slew, capacitance and fanout, placement, grid, antennas, routing, power and static IR drop at the
 five locked taps per rail, the locked goals (die area, rate, latency, BIST cycles), DRC with the
-kit's main rules and wells, and LVS. The sign-off command's verdict is
-**SIGNOFF PASS** (29 checks passed, among them the record check against `runs/signoff.csv`; frozen, rebuilt, levels and faults do not apply, and lock had nothing to compare in a checkout outside the project's folder, while it passed in the working checkout on the same commit). The project's own checks passed too: the scan shift simulation
-through all 8 chains, the reset simulation, their self-tests, the floorplan check and the supply
-taps on the abstract. The second design review's six cases are closed, each with its run, in the
+kit's main rules and wells, and LVS. The sign-off command's verdict is **SIGNOFF PASS** (29 checks
+passed, among them the record check against `runs/signoff.csv`; frozen, rebuilt, levels and faults
+do not apply, and lock had nothing to compare in a checkout outside the project's folder, while it
+passed in the working checkout on the same commit). The project's own checks passed too: the scan
+shift simulation through all 8 chains, the reset simulation, their self-tests, the floorplan check,
+the supply taps on the abstract, the ports of the hand-off views and the hand-off parasitics
+against sign-off's extraction. The second design review's six cases are closed, each with its run, in the
 [design review](doc/design_review.rst).
 
 Open:
