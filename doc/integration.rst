@@ -3,11 +3,11 @@ Integration notes
 =================
 
 The matcher is one flat hard block, ``cfm``, of 2,596.86 by 1,731.24 um, routed on Metal1 to
-Metal5 with its supply straps on TopMetal1. It holds 12 SRAM macros in two columns of six and about
-31,730 standard cells. This note gives what the chip needs from the block and what the
+Metal5 with its supply straps on TopMetal1. It holds 12 SRAM macros in two columns of six and
+31,730 standard cells as routed. This note gives what the chip needs from the block and what the
 block needs from the chip. Ports, registers and budgets are in the interface description, and the
-floorplan and power grid in the specification. Figures name the layout run that gave them (run 9, built by
-``make signoff`` from a clean checkout of release 1.0, in the run records).
+floorplan and power grid in the specification. Figures come from run 9, built by ``make signoff``
+from a clean checkout of release 1.0 (see the run records).
 
 Supplies and taps
 =================
