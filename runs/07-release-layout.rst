@@ -154,6 +154,8 @@ Kit's extra DRC rules
 
 The command's drc check ran once more on this GDS with the extra rule sets switched on, in its own
 output folder with its time-outs raised eightfold. Run 9's GDS is the same layout (see its record).
+Sets 0, 1, 2, 3 and 5 found no marker. Set 4 had not finished after 226 minutes and was stopped so
+that the release could be closed, so it counts as not run.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +177,11 @@ output folder with its time-outs raised eightfold. Run 9's GDS is the same layou
      - 0
      - 13 min
    * - 0
-     - not finished
-     - still running after 100 min
+     - 0
+     - 208 min
    * - 4
-     - not finished
-     - still running after 100 min
+     - not run to the end
+     - stopped unfinished after 226 min
 
 The project's own checks passed on this layout: the scan shift simulation through all 8 chains, the
 reset simulation, their self-tests, the floorplan check, the supply taps on the abstract, the ports

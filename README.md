@@ -61,8 +61,8 @@ Open:
 
 - The kit's extra DRC rule sets are left out of the sign-off configuration, as the command does for
   a release of over 10,000 cells, because they take over an hour on this die. They were run once,
-  with the command's drc check, on the GDS of run 8, which is the same layout. Sets 1, 2, 3 and 5
-  gave no marker; the record of run 8 gives the state of sets 0 and 4.
+  with the command's drc check, on the GDS of run 8, which is the same layout. Sets 0, 1, 2, 3 and
+  5 gave no marker. Set 4 had not finished after 226 minutes and was stopped, so it was not run.
 - The kit's density rules were not run. The block has no metal fill, and the chip fills after
   placing it.
 - Four mutants survive sign-off's draw within its bars. Three change no output, and one keeps
