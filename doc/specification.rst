@@ -78,11 +78,46 @@ read by the probe.
      - tag
      - number of the frame that wrote the entry, 0 for an empty entry
 
-The frame number is an 18-bit count that skips 0, so 2^18 - 1 is followed by 1. An entry is only
-valid for the probe when its tag equals the previous frame number. Entries that were not rewritten
-(ways above the bucket's occupancy) keep the tag of an older frame and are ignored. Because 2^18 - 1
-is odd, a tag and the set parity come round together only after 2 x (2^18 - 1) frames, which is the
-alias period in the residual risks below.
+The frame number is an 18-bit count that skips 0, so 2^18 - 1 is followed by 1. Only an entry
+written in the previous frame is a candidate for the probe, however long the block runs. The probe
+takes an entry as written in the previous frame when its tag equals the previous frame number.
+Entries that were not rewritten (ways above the bucket's occupancy) keep the tag of an older frame
+and are ignored, as long as that tag cannot come round again. Because 2^18 - 1 is odd, a tag and the
+set parity come round together after 2 x (2^18 - 1) = 524,286 frames (2.4 hours at 60 frames per
+second). Release 1.0 left such an entry in place, and it then matched as one of last frame's. From
+release 1.1 a retire write clears every entry long before that, as described below.
+
+Retiring old entries
+--------------------
+
+A frame swap happens only when S1 is empty, so the S2 drive registers of the tables are idle in the
+swap cycle. That cycle carries a retire write. At the swap edge the S2 registers load the sweep
+counter's address, a tag of 0 and the enables of all WAYS macros of the set that becomes current
+(set A when the ending frame's parity is 1, set B when it is 0), with the read enables low. The
+macros write at the next edge, one edge before the frame-start beat's own write and probe, which
+take the S2 registers one cycle later. The rest of the retired word keeps the fields of the last
+beat that passed S2, which do not matter because a tag of 0 never matches.
+
+The retire write takes no cycle from traffic. It rides the bubble that the frame-start hold leaves
+in front of the frame-start beat, and a frame-start beat that did not wait finds S1 empty as well.
+It touches only the set whose entries are two or more frames old, so it removes nothing that a probe
+could still use, and it leaves the grid macros, the valid arrays and the occupancy alone. It shares
+the sweep's address counter. After a sweep the counter has wrapped to 0, and from then on it steps
+once at every second swap, after the swap that retires set A. Both sets therefore retire bucket k
+in turn, and each (set, bucket) pair is retired once every 1,024 frames.
+
+An entry written in frame F is cleared at the latest at the start of frame F + 1,024, when its set
+becomes current again with the counter at its bucket. The last frame that can probe it is F + 1,023,
+when its tag is 1,022 frames behind the previous frame number, and no tag can equal the previous
+frame number unless it was written in the previous frame. A sweep, after every core reset and every
+BIST run, clears all entries and restarts the counter at bucket 0. A BIST leaves the frame number
+and parity alone, so the 1,024-frame bound holds across it too. The macros are never in a BIST
+while a swap happens, since the BIST waits until S0 to S6 and the hold queue are empty, and the
+intake takes no beat from the BIST request until the sweep has ended.
+
+For example, after a core reset the first frame start (parity 0) retires bucket 0 of set B, the
+second retires bucket 0 of set A and steps the counter, the third retires bucket 1 of set B, and so
+on. Back-to-back frame starts each retire, because each waits for S1 to S5 to empty.
 
 Probe and window test
 ---------------------
@@ -698,6 +733,52 @@ core makes the first configuration after a core reset active at once and takes n
 so that the frames after a core reset use the programmed limits. They add two flip-flops and remove
 the reset from 195.
 
+Release 1.1 change
+==================
+
+Release 1.1 adds the retire write (see Retiring old entries) as a functional change on the routed
+database of release 1.0. The RTL, testbench and scripts of release 1.0 stay as they are, and the
+change to the RTL, the reference model and the testbench is a set of patches in ``eco/`` that the
+build applies to a copy. The change stage resynthesizes the patched RTL with the same script,
+compares the new netlist with the routed one on random states, copies each changed cone from the
+new netlist back to the nearest nets that the routed netlist already carries with the same values,
+removes the gates that are then left without a load, places the new cells in free space with every
+released cell locked, repairs only the new cells and nets, and routes again only the nets whose
+pins changed. No flip-flop is added, because the retire address is the sweep counter, so the scan
+chains and the clock tree are unchanged.
+
+The patched cones were found before the layout run. Synthesis of the patched RTL and the
+comparison give 49 changed endpoints, which are the D pins of the 9 table address registers, the 18
+tag bits of the table entry register and the 20 way enables (men and wen of both sets), and the
+enables of the table and sweep-address clock gates. Copying their cones takes 87 cells and frees 87
+gates of the old cones. The bounds of the change's own sign-off goals follow from these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added
+     - 140
+     - the 87 copied cells, and at most one repair buffer or delay cell for each of the 49 changed
+       endpoints (the new nets drive up to 18 loads against the fanout limit of 8)
+   * - cells removed
+     - 87
+     - exactly the gates of the replaced cones
+   * - cells resized
+     - 0
+     - released cells are kept from repair
+   * - cells moved
+     - 0
+     - released cells are locked while the new ones are placed
+   * - nets rerouted
+     - 500
+     - about 240 nets change pins (the 49 endpoint nets, the outputs of the new cells, the nets
+       that the new cells tap and the inputs of the removed gates), and the router may rip up
+       neighbours where the incremental route crowds, so twice that
+
 Verification
 ============
 
@@ -790,7 +871,16 @@ rejects. About 11% of the entries overflow with five ways. The model gives about
 and about 6% with six on the same workload.
 
 The testbench runs are workload, bist, two bist_fault runs, backpressure, frames, hazards, config,
-apb, tap, resets and resume. These twelve are the most that sign-off takes. The SRAM models of the
+apb, tap, resets and resume. These twelve are the most that sign-off takes. Release 1.1 adds the alias
+run, which its sign-off configuration runs as a second bench of the same testbench top. Frame 1
+leaves an entry alone in way 0 of one bucket and another in way 1 of a second bucket, frame 2 one
+in the other set, and 524,284 one-beat frames in other buckets follow, which the testbench makes
+from two words of the case at full rate (3.1 million core cycles). Once the frame number and the
+set parity have come round, the same signatures probe again. The reference model, which keeps for
+each entry the frame start that wrote it, expects no match for the lone entries and one vector for
+the second bucket, where release 1.0 sends two false vectors and turns the real match into a
+conflict. The run compares every output vector and the counters of the four frames around the
+probes. The SRAM models of the
 testbench inject a fault when ``+sram_fault=TEXT`` names part of the instance's path: one bit of
 one word stuck at 1, or at 0 with
 ``+sram_fault_value=0``. Grid macro 1 stuck at 1 must give fail bit 11 alone, and grid macro 0 stuck
@@ -821,9 +911,6 @@ one before with its own.
 Residual risks
 ==============
 
-* An entry left unwritten for 2 x (2^18 - 1) = 524,286 frames (about 2.4 hours at 60 frames per
-  second) carries a tag that can equal a later previous-frame number in the same set, and can then
-  match. The sweep clears all entries only after a reset or a BIST.
 * The occupancy stage reads, increments, tests and writes a 512-entry array in one cycle, and clears
   it at frame start. Synthesis put it at 4.8 ns to the write enables and 5.5 ns to the counter
   update. The routed layout meets 8.51 ns in every mode at the slow corner, with little to spare on
