@@ -98,6 +98,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make cases` | the reference model's bench cases in `tests/cases/` again |
 | `make synth`, `make final` | synthesis, and the layout to GDS (8 threads, fixed) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, the final netlist and the four mode SDCs in `build/handoff/` |
+| `make handoff-timing` | each mode SDC timed at each corner on the hand-off netlist and SPEF, and the worst setup and hold slacks compared with the sign-off report (within 20 ps); `HANDOFF` and `SIGNOFF_REPORT` name another release's views and report |
 | `make signoff` | synthesis, the layout to GDS and the views, the sign-off command, the scan shift and reset simulations with their self-tests, the floorplan check and the supply taps on the abstract |
 
 `build/` holds every result and is never committed; it can be a link to a cache folder. Each
