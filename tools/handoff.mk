@@ -42,13 +42,32 @@ $(HANDOFF)/cfm_slow.spef $(HANDOFF)/cfm_fast.spef: $(HANDOFF)/cfm_%.spef: $(HAND
 	grep -q '^\*C_UNIT 1 PF$$' $<
 	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_CAP_UNIT.$*) PF/' $< > $@
 
-# Abstract
-$(HANDOFF)/cfm.lef: $(HANDOFF_DB) flow/abstract_lef.tcl
+# Abstract. With HANDOFF_PIN_ANTENNAS=1 it is written to the logs folder
+# first, and the gate and diffusion areas that the writer gives each signal
+# pin are checked against the sums over the cells on its net, and added where
+# a pin has none.
+HANDOFF_PIN_ANTENNAS ?= 0
+ifeq ($(HANDOFF_PIN_ANTENNAS),1)
+HANDOFF_ABSTRACT = $(HANDOFF_LOGS)/cfm_abstract.lef
+else
+HANDOFF_ABSTRACT = $(HANDOFF)/cfm.lef
+endif
+
+$(HANDOFF_ABSTRACT): $(HANDOFF_DB) flow/abstract_lef.tcl
 	@echo "abstract: $@"
 	@mkdir -p $(HANDOFF_LOGS)
 	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$@ \
 	  $(HANDOFF_RUN) flow/abstract_lef.tcl > $(HANDOFF_LOGS)/cfm_lef.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_lef.log; exit 1; }
+
+ifeq ($(HANDOFF_PIN_ANTENNAS),1)
+$(HANDOFF)/cfm.lef: $(HANDOFF_ABSTRACT) $(HANDOFF_DB) flow/pin_antennas.tcl
+	@echo "pin antennas: $@"
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF_IN=$< HANDOFF_OUT=$@ \
+	  $(HANDOFF_RUN) flow/pin_antennas.tcl > $(HANDOFF_LOGS)/cfm_pin_antennas.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_pin_antennas.log; exit 1; }
+	@grep '^pin antennas:' $(HANDOFF_LOGS)/cfm_pin_antennas.log
+endif
 
 # Libraries of each corner. The memories' fast corner is characterized at -55 C.
 CELL_CORNER.slow := slow_1p08V_125C
@@ -78,3 +97,34 @@ $(HANDOFF)/cfm_%.sdc: $(HANDOFF_DB) $(HANDOFF)/cfm_slow.spef flow/mode_sdc.tcl $
 	  HANDOFF_SDC=$(ROOT)/constraints/cfm_$*.sdc HANDOFF_OUT=$@ \
 	  $(HANDOFF_RUN) flow/mode_sdc.tcl > $(HANDOFF_LOGS)/cfm_$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_sdc.log; exit 1; }
+
+# Timing of the written views, each mode at each corner in a session of its
+# own, against the sign-off report. Every session runs, so the comparison
+# sees all that failed.
+.PHONY: handoff-timing
+
+SIGNOFF_REPORT ?= $(BUILD)/signoff/cfm/report.json
+HANDOFF_TIMING_JOBS ?= 3
+HANDOFF_TIMING_RUN = $(LAYPNR) -no_init -exit -threads 1
+HANDOFF_TIMING_LOGS = $(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/cfm_$(mode)_$(corner)_timing.log))
+
+handoff-timing:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_TIMING_JOBS) $(HANDOFF_TIMING_LOGS) || status=1; \
+	python3 scripts/compare_handoff_timing.py --logs $(HANDOFF_LOGS) --report $(SIGNOFF_REPORT) \
+	  --modes $(HANDOFF_MODES) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(CELL_CORNER.$(corner))) \
+	  || status=1; \
+	exit $$status
+
+timing_mode = $(word 1,$(subst _, ,$(1)))
+timing_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_LOGS)/cfm_%_timing.log: flow/handoff_timing.tcl FORCE | $(SYNTH_DIR)/design.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $@.failed
+	@echo "timing, $(call timing_mode,$*) mode at the $(call timing_corner,$*) corner: $@"
+	@HANDOFF_LIBS="$(call corner_libs,$(call timing_corner,$*))" HANDOFF_NETLIST=$(HANDOFF)/cfm.v \
+	  HANDOFF_SPEF=$(HANDOFF)/cfm_$(call timing_corner,$*).spef HANDOFF_SDC=$(HANDOFF)/cfm_$(call timing_mode,$*).sdc \
+	  $(HANDOFF_TIMING_RUN) flow/handoff_timing.tcl > $@ 2>&1 \
+	  || { mv $@ $@.failed; tail -5 $@.failed; exit 1; }
