@@ -5,7 +5,11 @@ Design review
 The plan was reviewed before design work began, by reviewers who had only the requirements and the
 plan and who worked concrete cases through it. Rows 1 to 11 are the findings of that review. Rows 12
 to 17 come from a second review of the plan, made when the frame-start handling, the TDO cell and
-the TAP reset changed the architecture (its cases 1 to 6 in that order). The last column names the testbench run that must show the
+the TAP reset changed the architecture (its cases 1 to 6 in that order). Rows 18 and 19 come from
+the review of the retire write of release 1.1, which worked frame starts right after a core reset
+and after a BIST, back-to-back and one-beat frames, a BIST requested while a frame-start beat waits
+in the hold queue, a frame start with the output FIFO full, the frame number's wrap and the largest
+age of an entry, and found no fault in the design beyond row 19. The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -165,3 +169,22 @@ RTL and on the final netlist.
        ``apb_presetn`` in the core's load cycle, and ``+test=resets`` ``core_rst_n`` in the APB
        side's load cycle. Both fail on the RTL before the fix. The reset simulation of the final
        netlist still shows no unknown control output.
+   * - 18
+     - Frame F writes a signature alone into way 0 of its bucket, and every later frame has beats
+       only in other buckets. After 2 x (2^18 - 1) frames the previous frame number and the set
+       parity come round to the entry's tag, and the same signature at the same place finds it as
+       its one candidate and sends a vector, or turns a real match into a conflict.
+     - high
+     - Release 1.1: each frame swap clears one bucket of the set that becomes current, in the S2
+       slot that the swap leaves free, at the sweep counter's address, which steps every second
+       swap. No entry outlives 1,024 frames. The reference model keeps each entry's frame start.
+     - ``+test=alias`` (the change's sign-off configuration), which fails on release 1.0 with a
+       vector from an entry of 524,287 frames ago
+   * - 19
+     - The 12 testbench runs pass on release 1.0 and on a retire write that only ever clears
+       bucket 0, so no run shows the change.
+     - medium
+     - The alias run probes lone entries of both sets and an old entry beside a real match once the
+       tags come round. It fails on release 1.0, on a retire of bucket 0 alone, and on a retire
+       that leaves out either set.
+     - ``+test=alias``
