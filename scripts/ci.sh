@@ -27,6 +27,10 @@ step() {
 # Function: lock, design rules, testbench, mutants and coverage on the RTL
 step function signoff run signoff/cfm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-function
 
+# Release 1.1: the patches applied to a copy, and the design and testbench checks on it, the alias run included
+step eco-source make eco-source
+step eco-function signoff run signoff/cfm_eco.toml --only lock,design,bench -j 8 --out build/ci/signoff-eco-function
+
 # Layout through global placement and scan stitching, with its own checks
 step synthesis make synth
 step placement make place-check
