@@ -32,7 +32,7 @@ eco-synth: eco-source
 
 # The alias case of the patched bench, from the patched model
 eco-cases: eco-source
-	python3 $(ECO_SOURCE)/model/gen_cases.py --out tests/cases --only alias
+	python3 $(ECO_SOURCE)/model/gen_cases.py --out tests/cases
 
 # Cones of the change and their edits on the routed netlist of release 1.0
 $(ECO_BUILD)/edits.tcl: $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v scripts/eco_cones.py
