@@ -29,7 +29,6 @@ The sign-off command's verdict lines:
 
 .. code-block:: text
 
-   N/A   lock         (the locked limits were not found beside the clone, so nothing was compared)
    PASS  slack        84 of 84 items passed
    PASS  sdc          44 of 44 items passed
    PASS  gatesim      24 of 24 items passed
