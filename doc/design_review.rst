@@ -178,7 +178,7 @@ RTL and on the final netlist.
      - Release 1.1: each frame swap clears one bucket of the set that becomes current, in the S2
        slot that the swap leaves free, at the sweep counter's address, which steps every second
        swap. No entry outlives 1,024 frames. The reference model keeps each entry's frame start.
-     - ``+test=alias`` (the change's sign-off configuration), which fails on release 1.0 with a
+     - ``+test=frames``, which plays the alias case after its own, and fails on release 1.0 with a
        vector from an entry of 524,287 frames ago
    * - 19
      - The 12 testbench runs pass on release 1.0 and on a retire write that only ever clears
@@ -187,4 +187,4 @@ RTL and on the final netlist.
      - The alias run probes lone entries of both sets and an old entry beside a real match once the
        tags come round. It fails on release 1.0, on a retire of bucket 0 alone, and on a retire
        that leaves out either set.
-     - ``+test=alias``
+     - ``+test=frames`` (alias case)

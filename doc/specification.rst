@@ -872,13 +872,14 @@ and about 6% with six on the same workload.
 
 The testbench runs are workload, bist, two bist_fault runs, backpressure, frames, hazards, config,
 apb, tap, resets and resume. These twelve are the most that sign-off takes. Release 1.1 adds the alias
-run, which its sign-off configuration runs as a second bench of the same testbench top. Frame 1
-leaves an entry alone in way 0 of one bucket and another in way 1 of a second bucket, frame 2 one
-in the other set, and 524,284 one-beat frames in other buckets follow, which the testbench makes
-from two words of the case at full rate (3.1 million core cycles). Once the frame number and the
-set parity have come round, the same signatures probe again. The reference model, which keeps for
-each entry the frame start that wrote it, expects no match for the lone entries and one vector for
-the second bucket, where release 1.0 sends two false vectors and turns the real match into a
+stream to the frames run, because sign-off takes no thirteenth run. After the frames case, the
+frames run resets the core and plays the alias case, which also runs alone as ``+test=alias``.
+Frame 1 leaves an entry alone in way 0 of one bucket and another in way 1 of a second bucket, frame
+2 one in the other set, and 524,284 one-beat frames in other buckets follow, which the testbench
+makes from two words of the case at full rate (3.1 million core cycles). Once the frame number and
+the set parity have come round, the same signatures probe again. The reference model, which keeps
+for each entry the frame start that wrote it, expects no match for the lone entries and one vector
+for the second bucket, where release 1.0 sends two false vectors and turns the real match into a
 conflict. The run compares every output vector and the counters of the four frames around the
 probes. The SRAM models of the
 testbench inject a fault when ``+sram_fault=TEXT`` names part of the instance's path: one bit of

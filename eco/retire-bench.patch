@@ -1,6 +1,6 @@
 --- a/tb/cfm_tb.sv
 +++ b/tb/cfm_tb.sv
-@@ -162,7 +162,16 @@
+@@ -162,7 +162,18 @@
    // Watchdog
    initial begin
      real limit_us;
@@ -8,16 +8,18 @@
 +    string name;
      limit_us = 3000.0;
 +
-+    // The alias run takes about 3.2 million core cycles, so its limit of 5 million follows the period
-+    if ($value$plusargs("test=%s", name) && name == "alias") begin
-+      period = 8.51;
-+      void'($value$plusargs("period_ns=%f", period));
-+      limit_us = 5000.0 * period;
++    // The alias sequence takes about 3.2 million core cycles, so it gets 5 million at the run's
++    // period. The frames run goes on into it and keeps its own limit ahead of that.
++    period = 8.51;
++    void'($value$plusargs("period_ns=%f", period));
++    if ($value$plusargs("test=%s", name)) begin
++      if (name == "alias") limit_us = 5000.0 * period;
++      if (name == "frames") limit_us = 3000.0 + 5000.0 * period;
 +    end
      void'($value$plusargs("watchdog_us=%f", limit_us));
      #(limit_us * 1000.0);
      fail($sformatf("watchdog: the run did not finish within %0.0f us", limit_us));
-@@ -274,6 +283,63 @@
+@@ -274,6 +285,63 @@
      if (total == 0) fail($sformatf("%s holds no beat number", path));
    endtask
  
@@ -81,7 +83,7 @@
    //--------------------------------------------------------------------------
    // Feature input driver, on falling edges
  
-@@ -324,6 +390,14 @@
+@@ -324,6 +392,14 @@
        offer_item = send_queue.pop_front();
        offer_loaded = 1;
        offer_gap = offer_item.gap;
@@ -96,7 +98,7 @@
      end
      if (offer_loaded && !offer_live) begin
        if (offer_gap > 0) begin
-@@ -1401,6 +1475,61 @@
+@@ -1401,6 +1477,74 @@
      poller_stop();
    endtask
  
@@ -122,12 +124,20 @@
 +
 +  // Entries of frames 1 and 2 that no later frame rewrites, probed once the frame number and the
 +  // set parity have come round. The one-beat frames go at full rate with no snapshot reads. Each tail
-+  // beat waits 60 cycles, so every frame of the tail outlasts a snapshot handshake.
-+  task automatic run_alias();
++  // beat waits 60 cycles, so every frame of the tail outlasts a snapshot handshake. The core must
++  // come straight from a reset, with the default limits and no snapshot poller.
++  task automatic send_alias_case();
 +    int line;
 +    int start_cycle;
 +
-+    start_up();
++    // Counts of this sequence alone, as it may follow another case in the same run
++    vectors_received = 0;
++    snapshots_checked = 0;
++    filler_left = 0;
++    filler_sent = 0;
++    out_ready_percent = 100;
++    out_low_left = 0;
++
 +    load_alias_case();
 +    expect_vectors(0, vector_total);
 +    for (int index = 0; index < head_total; index++) queue_beat(index, 0);
@@ -155,10 +165,38 @@
 +             vectors_received, core_cycle);
 +  endtask
 +
++  task automatic run_alias();
++    start_up();
++    send_alias_case();
++  endtask
++
    function automatic bit name_holds(input string name, input string part);
      for (int start = 0; start + part.len() <= name.len(); start++) begin
        if (name.substr(start, start + part.len() - 1) == part) return 1;
-@@ -1965,7 +2094,7 @@
+@@ -1474,7 +1618,8 @@
+   endtask
+ 
+   // Short frames and back-to-back frame starts: at full rate, with the output
+-  // stalled until the intake stops, and with random gaps and stalls
++  // stalled until the intake stops, and with random gaps and stalls. The alias
++  // sequence follows in the same run, because sign-off takes no more than twelve.
+   task automatic run_frames();
+     start_up();
+     load_case("frames");
+@@ -1495,6 +1640,12 @@
+     out_ready_percent = 100;
+     check_last_snapshot(1'b0);
+     poller_stop();
++    $display("note: frames case done at core cycle %0d, %0d snapshots compared", core_cycle, snapshots_checked);
++
++    // Alias sequence on a fresh core
++    restart_core();
++    program_config(LIMIT_X_DEFAULT, LIMIT_Y_DEFAULT, AGREE_DEFAULT);
++    send_alias_case();
+   endtask
+ 
+   task automatic run_hazards();
+@@ -1965,7 +2116,7 @@
      if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
      if (random_state == 0) random_state = 1;
      if (!(test_name inside {"workload", "bist", "bist_fault", "backpressure", "frames", "hazards", "config", "apb", "tap",
@@ -167,7 +205,7 @@
        fail($sformatf("unknown test %s", test_name));
      end
      test_chosen = 1;
-@@ -2058,5 +2187,13 @@
+@@ -2058,5 +2209,13 @@
        pass();
      end
    end

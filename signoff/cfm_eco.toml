@@ -133,14 +133,6 @@ names = [
 ]
 reason = "the beat's reserved bits [63:47], the byte offset of the word-wide APB registers, and write data above the registers' 11 bits are ignored by definition"
 
-# The alias run of the patched testbench. The design description already holds the twelve runs that
-# sign-off takes, so it runs as a second bench of the same top.
-[[extra_bench]]
-top = "cfm_tb"
-files = ["build/eco/source/tb/cfm_tb.sv"]
-plusargs = ["+test=alias"]
-timescale = "1ns/1ps"
-
 # The change starts from the routed layout of release 1.0
 [frozen]
 start = "build/flow/results/final.def"
