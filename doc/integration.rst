@@ -4,10 +4,43 @@ Integration notes
 
 The matcher is one flat hard block, ``cfm``, of 2,596.86 by 1,731.24 um, routed on Metal1 to
 Metal5 with its supply straps on TopMetal1. It holds 12 SRAM macros in two columns of six and
-31,730 standard cells as routed. This note gives what the chip needs from the block and what the
+31,760 standard cells as routed. This note gives what the chip needs from the block and what the
 block needs from the chip. Ports, registers and budgets are in the interface description, and the
-floorplan and power grid in the specification. Figures come from run 9, built by ``make signoff``
-from a clean checkout of release 1.0 (see the run records).
+floorplan and power grid in the specification. Figures come from run 10, the sign-off of release
+1.1 (see the run records).
+
+Release 1.1
+===========
+
+Release 1.1 fixes a functional fault of release 1.0, in which a table entry left unwritten for
+2 x (2^18 - 1) frames (2.4 hours at 60 frames per second) could match as one of last frame's
+entries. It was made as a change on the routed layout of release 1.0, and the chip sees the same
+block on the outside. The ports, pin shapes, pin order, outline, supply straps and taps, the scan
+chains and the clock tree are unchanged, and so is every placed cell of release 1.0 but the 87
+gates that the change replaced. The abstract (``cfm.lef``) of release 1.1 is byte for byte the same
+file as that of release 1.0, so a chip floorplan and its power grid need no change.
+
+The chip replaces the other views with those of ``make eco-handoff`` (in ``build/eco/handoff/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from release 1.0
+   * - ``cfm.gds``
+     - 117 cells added and 87 removed in free space, 395 nets rerouted
+   * - ``cfm.v``
+     - the same cells but those, and the same ports
+   * - ``cfm_*.spef``
+     - extracted from the changed layout
+   * - ``cfm_*.lib``
+     - the same pins and arcs, with figures that moved by up to 0.17 ns at the slow corner
+   * - ``cfm_*.sdc``
+     - the same constraints, with some port budgets resolved against another register of the same
+       clock branch
+   * - ``cfm.lef``
+     - none
 
 Supplies and taps
 =================
@@ -41,7 +74,7 @@ quarters of the die in both directions and one in its middle.
      - 1,957.36, 1,298.43
 
 Fed at these taps alone, the block's own static drop at BIST power (89.5 mW, the heaviest load)
-was 0.67% on VDD and 0.83% on VSS in run 9. The requirement allows 2% per rail at 1.25 times
+was 0.66% on VDD and 0.83% on VSS in run 10. The requirement allows 2% per rail at 1.25 times
 that power, which leaves 1.6% at BIST power for the block and the chip's grid together, so the
 chip's own drop to the taps adds to these figures. The macros' share of the power (76.2 mW)
 comes from the SRAM Liberty models and is an estimate.
@@ -113,7 +146,8 @@ Port timing
        the falling edge of ``tap_tck``.
 
 The budgets hold in every mode at the slow, typical and fast corners, with every input driven as by
-``sg13g2_buf_4`` and every output loaded with 20 fF. In run 9 the block left 2.02 ns from the
+``sg13g2_buf_4`` and every output loaded with 20 fF. In run 9 (release 1.0, whose TAP the change
+of release 1.1 does not touch) the block left 2.02 ns from the
 falling edge of ``tap_tck`` to ``tap_tdo`` at the slow corner, so TDO is stable well before the
 next rising edge, where the chip's TAP chain samples it.
 
@@ -134,8 +168,9 @@ domains and its lockup latches. To shift:
    first cell is the TDO flip-flop, then passes through a lockup latch into ``apb_pclk`` and
    through another into ``core_clk``. The other chains are ``core_clk`` only.
 
-The chain description is generated from the routed layout of run 9, and the scan shift simulation
-flushed every chain of that layout's netlist with no wrong or unknown bit.
+The chain description is generated from the routed layout of release 1.1 (run 10), where it is the
+same as on release 1.0's, since the change added no flip-flop. The scan shift simulation flushed
+every chain of that layout's netlist with no wrong or unknown bit.
 
 Memory BIST
 ===========
@@ -144,8 +179,9 @@ BIST runs March C- on all 12 macros at once. It is started and read through the 
 (instruction BIST_START, Run-Test/Idle, then BIST_STATUS), with the sequence and the status bit of
 each macro given in the interface description, Test access port. A run takes 5,640 core cycles
 (48.0 us at 117.5 MHz), including the drain of the pipeline and the sweep that clears the tables,
-during which ``s_axis_tready`` stays low. The run record of run 9 gives the final netlist's run with
-every macro passing and a run with one macro stuck, which BIST reports as failed.
+during which ``s_axis_tready`` stays low. Sign-off's gate-level runs of release 1.1 (run 10) include
+the BIST run on the final netlist, with every macro passing, and the two runs with one macro stuck,
+which BIST reports as failed. The run record of run 9 shows these runs' lines for release 1.0.
 
 Hand-off views
 ==============
@@ -161,14 +197,14 @@ Hand-off views
      - checked by
    * - ``cfm.gds``
      - the flow's GDS merge of the routed layout with the kit's SRAM and standard-cell layouts
-     - sign-off's DRC (main rules and wells) and LVS on run 9; the kit's extra rule sets as
+     - sign-off's DRC (main rules and wells) and LVS on run 10; the kit's extra rule sets as
        the run record says
    * - ``cfm.lef``
      - an abstract of the routed database: pins on their edges (feature input west, vector output
        east, APB, TAP and scan south), the VDD and VSS straps on TopMetal1 as pins, occupied layers
        blocked whole
      - our own check that every locked supply tap lies on a TopMetal1 pin shape of its net (10 of
-       10 in run 9)
+       10), and that each signal pin's antenna areas equal the sums over the cells on its net
    * - ``cfm.v``
      - the final netlist of the routed database, scan included
      - sign-off's gate-level runs of all 12 testbench runs from four starts, and its equivalence
@@ -185,10 +221,21 @@ Hand-off views
    * - ``cfm_func.sdc``, ``cfm_bist.sdc``, ``cfm_shift.sdc``, ``cfm_capture.sdc``
      - the constraints of each mode, written flat from the routed database, with the port budgets
        resolved against its clock tree
-     - the mode constraints that they are written from are the ones sign-off judged; the written
-       files were not timed again
+     - each mode timed at each corner on ``cfm.v`` and the SPEF files by ``make handoff-timing``.
+       In run 10 the worst setup and hold slacks of all 24 mode and corner pairs were within 15 ps
+       of sign-off's (setup up to 14.8 ps lower, because the hand-off extraction gives 2.5% more
+       capacitance)
 
 The timing models leave out the crossing bounds between the three clocks, which stay inside the
 block. Their figures at the memory pins rest on the SRAM Liberty models, as do the power and IR
-drop figures above, and are estimates. The LEF carries no antenna values, so the chip must protect
-the block's input pins with its own diodes where its wires are long.
+drop figures above, and are estimates. Every signal pin of the abstract that
+reaches a cell carries the gate area (``ANTENNAGATEAREA``) and the diffusion area
+(``ANTENNADIFFAREA``) that it sees inside the block, in um2. Each is the sum of the cell figures on
+the pin's net: the input buffer's gate, the driver's output diffusion and the antenna diode that
+the block placed beside each input. Of the 240 signal pins, 91 carry a gate area and 143 a
+diffusion area. The 40 inputs without figures (two ``apb_paddr``, 21 ``apb_pwdata`` and 17
+``s_axis_tdata`` bits) reach no cell. The layer given with a figure is the highest layer on the
+block's route from the pin to those cells, and the partial metal and cut areas and the block's
+own ratios are given too. The chip must still run its antenna check on its own routes to these
+pins with these figures, and add a diode or a layer jump near a pin where its route exceeds the
+ratio.
