@@ -1,7 +1,7 @@
 # Release 1.1: the retire write, as a functional change on the routed database of release 1.0.
 # The sources of release 1.0 stay as they are; the patches in eco/ apply to a copy under build/eco.
 
-.PHONY: eco-source eco-synth eco-cases eco-layout eco-handoff eco-signoff
+.PHONY: eco-source eco-synth eco-cases eco-layout eco-handoff eco-signoff eco-pictures
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -73,3 +73,10 @@ eco-signoff:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm_eco.toml \
 	  SIGNOFF_BUILDS="synth final eco-synth eco-layout eco-handoff" SIGNOFF_DEF=$(ECO_BUILD)/results/final.def \
 	  SCAN_LAYOUT=$(ECO_RESULTS)/6_final DFT_WORK=$(ECO_BUILD)/dft HANDOFF=$(ECO_BUILD)/handoff
+
+# Pictures of release 1.1 for the README and the run record, committed with these rules: the routed
+# layout, and the cells that the change added over the released ones
+eco-pictures:
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(ECO_BUILD)/results/final.def
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(FLOW_WORK)/results/final.def \
+	  --final $(ECO_BUILD)/results/final.def --out runs/eco_added_cells.png --pixels 700

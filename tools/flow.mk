@@ -135,7 +135,9 @@ layout-picture: $(FLOW_WORK)/results/placed.def
 	ls $(FLOW_WORK)/placed_*.png
 
 # Small picture of the routed layout for the README, committed with this rule
-routed-picture: $(FLOW_WORK)/results/final.def
+ROUTED_PICTURE_DEF ?= $(FLOW_WORK)/results/final.def
+
+routed-picture: $(ROUTED_PICTURE_DEF)
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_WORK)/routed PICTURE_PIXELS=440 \
 	QT_QPA_PLATFORM=offscreen openroad -exit $(ROOT)/flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1
 	cp $(FLOW_WORK)/routed_cells.png runs/cfm_routed.png
