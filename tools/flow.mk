@@ -54,7 +54,7 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: floorplan place cts global-route route final eco place-check check-floorplan layout-picture routed-picture equiv-placed
+.PHONY: floorplan place cts global-route route final place-check check-floorplan layout-picture routed-picture equiv-placed
 
 # The flow reads the constraints once, when it loads the netlist, so a
 # change to either starts it from there. Both are copied only when their content differs, so
@@ -92,11 +92,6 @@ final: route
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/results/synth.v
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
-
-# A scripted change on the routed database: make eco ECO_EDITS=FILE
-eco: final
-	@test -f "$(ECO_EDITS)" || { echo "ECO_EDITS names no file of edits"; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_EDITS=$(abspath $(ECO_EDITS))
 
 # Placed design as DEF, for the checks, the pictures and early sign-off
 $(FLOW_WORK)/results/placed.def: $(FLOW_RESULTS)/3_place.odb
