@@ -102,9 +102,19 @@ step.
      - 0
      - 52.7%
      - `clean checkout <08-clean-checkout.rst>`_
+   * - 10
+     - change on run 9's routed database, GDS, sign-off (release 1.1)
+     - 0 (+0.253, sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `retire change <09-retire-change.rst>`_
 
-The README's figures come from run 9, ``make signoff`` on a clean checkout of release 1.0 (commit
-d3cdd29), which rebuilt the layout of run 8 exactly and gave SIGNOFF PASS. Its recorded figures are in ``signoff.csv``, which the sign-off command
-wrote with its record option on run 8's layout, and wrote again unchanged in a full run on the same
-layout in the working checkout at commit 5dca5ae, whose verdict was SIGNOFF PASS with the lock check
-passing too (29 checks).
+The README's figures of release 1.1 come from run 10, the sign-off of the change on the routed
+database of release 1.0, and those of release 1.0 from run 9, ``make signoff`` on a clean checkout
+of release 1.0 (commit d3cdd29), which rebuilt the layout of run 8 exactly and gave SIGNOFF PASS.
+The recorded figures are in ``signoff.csv``: the rows of ``cfm`` were written by the sign-off
+command's record option on run 8's layout and again unchanged on the same layout at commit 5dca5ae,
+and the rows of ``cfm_eco`` were written with the record option in run 10.

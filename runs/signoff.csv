@@ -17,3 +17,21 @@ cfm,setup_slack_ns,0.337416
 cfm,synth_cells,22744
 cfm,timed_endpoints,69176
 cfm,wire_length_um,2.46122e+06
+cfm_eco,bench_bist_cycles,5640
+cfm_eco,bench_bist_end_ns,53424
+cfm_eco,bench_bist_start_ns,5427
+cfm_eco,bench_latency_cycles,7
+cfm_eco,bench_signatures_per_kcycle,998
+cfm_eco,cell_area_um2,661643
+cfm_eco,core_area_um2,4.40234e+06
+cfm_eco,die_area_um2,4.49579e+06
+cfm_eco,excepted_endpoints,1772
+cfm_eco,exceptions,23
+cfm_eco,hold_slack_ns,0.050409
+cfm_eco,max_delays_ns,68.51
+cfm_eco,period_ns,8.51
+cfm_eco,power_mw,89.5395
+cfm_eco,setup_slack_ns,0.253152
+cfm_eco,synth_cells,22504
+cfm_eco,timed_endpoints,69176
+cfm_eco,wire_length_um,2.49724e+06
