@@ -20,6 +20,18 @@ MASK = (1 << WORDS) - 1
 
 # Registers, latches and clock gates start the cones, macros too
 SEQUENTIAL_GROUPS = ("ff", "ff_bank", "latch", "latch_bank", "statetable")
+BRACE = re.compile(r"[{}]")
+
+
+# Text of a Liberty group, from just after its opening brace to its closing one
+def group_body(text, start):
+    depth = 1
+    position = start
+    while depth:
+        brace = BRACE.search(text, position)
+        depth += 1 if brace.group() == "{" else -1
+        position = brace.end()
+    return text[start:position]
 
 
 # Liberty cells: pin directions and output functions
@@ -27,31 +39,16 @@ def read_liberty(path):
     text = open(path).read()
     cells = {}
     for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
-        name = match.group(1)
-        start = match.end()
-        depth = 1
-        position = start
-        while depth:
-            brace = re.compile(r"[{}]").search(text, position)
-            depth += 1 if brace.group() == "{" else -1
-            position = brace.end()
-        body = text[start:position]
+        body = group_body(text, match.end())
         sequential = any(re.search(r"\b%s\s*\(" % group, body) for group in SEQUENTIAL_GROUPS)
         pins = {}
         for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-            pin_start = pin.end()
-            depth = 1
-            pin_end = pin_start
-            while depth:
-                brace = re.compile(r"[{}]").search(body, pin_end)
-                depth += 1 if brace.group() == "{" else -1
-                pin_end = brace.end()
-            pin_body = body[pin_start:pin_end]
+            pin_body = group_body(body, pin.end())
             direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
             function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
             pins[pin.group(1)] = (direction.group(1) if direction else "input",
                                   function.group(1) if function else None)
-        cells[name] = {"sequential": sequential, "pins": pins}
+        cells[match.group(1)] = {"sequential": sequential, "pins": pins}
     return cells
 
 
@@ -428,7 +425,7 @@ def main():
     summary.append(f"cells removed: {len(removed)}")
     summary += [f"  {name} {routed.instances[name][0]}" for name in removed]
     open(arguments.summary, "w").write("\n".join(summary) + "\n")
-    print("\n".join(summary[:1] + [line for line in summary if not line.startswith("  ")]))
+    print("\n".join(line for line in summary if not line.startswith("  ")))
 
 
 if __name__ == "__main__":
