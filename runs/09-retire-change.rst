@@ -183,6 +183,31 @@ figures to the bounds that the specification derives from the cones.
      - 395
      - 500
 
+Hand-off views
+==============
+
+``make eco-handoff`` wrote the views of release 1.1 from the changed database. The abstract is byte
+for byte the file of release 1.0. Each signal pin's antenna figures in it were checked against the
+sums over the cells on the pin's net (200 of 240 pins carry figures; the check fails on an abstract
+with a pin deleted or one gate area altered). Each mode's written constraints were timed at each
+corner on the hand-off netlist and parasitics alone, one mode and corner a session, and compared
+with the sign-off report of this run (``make handoff-timing``, which fails on a missing, unread or
+distant slack, and did on a copy of the views with the derates removed and a cut parasitics file):
+
+.. code-block:: text
+
+   mode     corner           setup hand-off  sign-off     diff  hold hand-off  sign-off     diff
+   func     slow_1p08V_125C          0.2394    0.2531  -13.7ps          0.2522    0.2529   -0.7ps
+   func     typ_1p20V_25C            1.6798    1.6887   -8.9ps          0.1479    0.1464   +1.5ps
+   func     fast_1p32V_m40C          2.0490    2.0534   -4.4ps          0.0511    0.0504   +0.7ps
+   shift    slow_1p08V_125C         11.1272   11.1420  -14.8ps          0.2522    0.2529   -0.7ps
+   shift    typ_1p20V_25C           11.7566   11.7650   -8.4ps          0.1479    0.1464   +1.5ps
+   shift    fast_1p32V_m40C         12.1258   12.1300   -4.2ps          0.0511    0.0504   +0.7ps
+   PASS: every hand-off slack is within the tolerance of sign-off's
+
+The bist and capture modes gave the figures of func and shift. The setup gap comes from the hand-off
+extraction, which gives 2.5% more capacitance than sign-off's own on the same layout.
+
 Extra DRC rule sets
 ===================
 
