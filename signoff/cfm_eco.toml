@@ -137,7 +137,7 @@ reason = "the beat's reserved bits [63:47], the byte offset of the word-wide APB
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional change after release keeps the chip's view of the block and every placed cell"
+reason = "a functional change after release keeps the chip's view of the block and every placed cell; the excepted cells are the gates of the replaced cones, which the change removes"
 # The gates of the replaced cones, as scripts/eco_cones.py lists them in build/eco/cones.txt
 except = [
   "_17667_", "_22956_", "_22955_", "_22944_", "_22943_", "rebuffer10727", "_22942_", "_22954_",
