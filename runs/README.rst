@@ -111,10 +111,20 @@ step.
      - 0
      - 52.7%
      - `retire change <09-retire-change.rst>`_
+   * - 11
+     - GDS, sign-off (clean checkout of release 1.1)
+     - 0 (+0.253, sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `clean checkouts <10-clean-checkouts-1.1.rst>`_
 
 The README's figures of release 1.1 come from run 10, the sign-off of the change on the routed
 database of release 1.0, and those of release 1.0 from run 9, ``make signoff`` on a clean checkout
 of release 1.0 (commit d3cdd29), which rebuilt the layout of run 8 exactly and gave SIGNOFF PASS.
 The recorded figures are in ``signoff.csv``: the rows of ``cfm`` were written by the sign-off
 command's record option on run 8's layout and again unchanged on the same layout at commit 5dca5ae,
-and the rows of ``cfm_eco`` were written with the record option in run 10.
+and the rows of ``cfm_eco`` were written with the record option in run 10 and compared in run 11,
+``make eco-signoff`` on a clean checkout of release 1.1, which rebuilt run 10's layout exactly.

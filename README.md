@@ -13,15 +13,20 @@ register file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149
 
 ## Targets and results
 
-Release 1.1 is tagged `v1.1`. It adds the retire write, which clears one bucket of
+Release 1.1 is commit eafaa7a, tagged `v1.1`. It adds the retire write, which clears one bucket of
 the table set that becomes current at every frame start, so that no entry older than the previous
 frame can ever match (release 1.0 took an entry left for 2 x (2^18 - 1) frames as one of last
 frame's). It was made as a functional change on the routed database of release 1.0: the patches in
 `eco/` apply to a copy of the sources, and a scripted stage places the changed cones in free space
 without moving any released cell and routes again only what changed. Its figures come from run 10,
-`signoff run signoff/cfm_eco.toml` on the changed layout, whose verdict is **SIGNOFF PASS**. Release
-1.0 (commit d3cdd29, tag `v1.0`, run 9) is beside it, and `make signoff` still rebuilds and signs
-it off. The runs and their records are in [runs/](runs/README.rst).
+`signoff run signoff/cfm_eco.toml` on the changed layout, whose verdict is **SIGNOFF PASS**. Run 11,
+`make eco-signoff` on a clean checkout of eafaa7a with an empty build folder, rebuilt release 1.0
+and the change from the committed files to the same layout, and every step passed with **SIGNOFF
+PASS** (31 checks, lock and the record check against run 10's figures among them). Release 1.0
+(commit d3cdd29, tag `v1.0`, run 9) is beside it, and `make signoff` still rebuilds it and signs it
+off (SIGNOFF PASS, 30 checks, on a clean checkout of 6c4ab69). Later commits change only records,
+documents, the frozen table's reason and one script's tidying, whose edits are unchanged. The runs
+and their records are in [runs/](runs/README.rst).
 
 | target | specification | release 1.1 (run 10) | release 1.0 (run 9) |
 |---|---|---|---|
@@ -56,7 +61,7 @@ clock skew at the port registers, slew, capacitance and fanout, placement, grid,
 power and static IR drop at the five locked taps per rail, the locked goals, DRC with the kit's main
 rules and wells, and LVS. The sign-off command's verdict is **SIGNOFF PASS**. It passed 30 checks, among them lock, the
 frozen check and the change's goals; rebuilt, levels and faults do not apply, and the record check
-wrote release 1.1's figures to `runs/signoff.csv` in that run. The project's own checks passed on
+wrote release 1.1's figures to `runs/signoff.csv` in that run and compared them in run 11. The project's own checks passed on
 the changed layout too: the scan shift simulation through all 8 chains, the reset simulation, their
 self-tests, the floorplan check, the supply taps and ports of the views, the hand-off parasitics
 against sign-off's extraction, and the timing of the written constraints on the hand-off views
