@@ -60,19 +60,22 @@ The 49 endpoints are the D pins of ``table_address[8:0]``, of the 18 tag bits
 ``table_entry[63:46]``, of ``men_a``, ``wen_a``, ``men_b`` and ``wen_b`` (5 bits each), and the
 enables of the table and sweep-address clock gates. The change stage then placed each new cell at
 the mean place of its drivers and loads, with every released cell locked, and legalized it. Repair
-ran with every released cell and net held, so only the new cells and their nets changed:
+ran with every released cell and net held, so only the new cells and their nets changed. The
+stage's own lines:
 
 .. code-block:: text
 
    eco: 87 cells added, 87 cells removed
-   [WARNING DPL-9537] On the routed layout 25 cell(s) moved over 12 rows, eco_73 by 171.1 um, since no place was free nearer.
-   [INFO RSZ-0038] Inserted 21 buffers in 17 nets.
-   [INFO RSZ-0094] Found 5 endpoints with setup violations.
-   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: 87 nets left without pins removed
    eco: repair added 30 cells
    eco: 214 nets to route again
-   [INFO GRT-0752] Incremental routing of 214 nets left an overflow of 47. Rerouting them with the nets around the congestion, in up to 50 passes.
-   [INFO DRT-0199]   Number of violations = 0.
+
+Legalization moved 25 of the new cells more than 12 rows from their starting places (at most
+171 um), where the channels beside the memories had no free site nearer. Repair buffered 17 new
+nets for slew and capacitance (21 buffers), fixed 5 setup endpoints by sizing and rebuffering the
+new cells, and added 4 hold cells. The incremental global route left 47 tracks of overflow among the
+214 nets, which it cleared by rerouting nets around them, and the detailed route ended with no
+violation and no antenna violation. The layout tool's lines are in ``tools/logs/``.
 
 The first try placed each new cell at the mean of every cell on its nets, so a cell that taps a
 net of many loads was pulled into the middle of the die, and repair resized two released inverters,
