@@ -152,8 +152,10 @@ the same four survivors as release 1.0. The figures of release 1.0 below are tho
      - clean
      - clean
 
-The worst setup path still runs from the frame counters to a way's candidate register, which the
-change does not touch. It lost 84 ps because the router rerouted nets around the new ones.
+The worst setup path still runs from ``previous_frame[6]`` to way 4's candidate register, with the
+same cells as in release 1.0, none of which the change touched. It lost 95 ps of arrival because
+the router rerouted two of its nets around the new ones: the long net of inverter ``_30117_`` went
+from 169 to 181 fF and the register's output net from 187 to 191 fF.
 
 Frozen figures
 --------------
