@@ -942,9 +942,10 @@ Residual risks
   runs at a fraction of the full rate.
 * About 11% of the entries overflow at 2,048 signatures a frame with five ways, on random
   signatures. Real census signatures cluster more, and the hash has not been tried on them.
-* The kit's extra DRC rule sets are not part of the sign-off configuration, as at a release of over
-  10,000 cells. On the release GDS sets 0, 1, 2, 3 and 5 found no marker, and set 4 did not finish
-  in 226 minutes, so it is not run. The density rules are not
-  run on the block, which has no metal fill; the chip fills after placing it.
+* The kit's extra DRC rule sets are not part of either sign-off configuration, as at a release of
+  over 10,000 cells. On the release 1.0 GDS sets 0, 1, 2, 3 and 5 found no marker, and set 4 did
+  not finish in 226 minutes. On the release 1.1 GDS the sets, run together as the kit's maximal
+  deck, did not finish in 301 minutes. Neither counts as run. The density rules are not run on the
+  block, which has no metal fill; the chip fills after placing it.
 * The cell and power figures rest on estimates and on the SRAM Liberty models. The IR drop was measured on
   the routed layout with the activity of the BIST run.

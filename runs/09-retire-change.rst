@@ -220,5 +220,7 @@ The sign-off command's drc check with the kit's extra rules ran on the GDS of th
 output folder, from a configuration that differs from ``signoff/cfm_eco.toml`` only in
 ``extra_rules = true`` and time-outs raised twelvefold. The command now runs the extra rule sets as
 the kit's maximal deck, in one process on one core, so it gives one time and the markers of all
-sets together. It started at 05:41 (after 13 minutes of preparation), and had not finished after
-92 minutes, when this record was written.
+sets together. The check started at 05:28 and the deck at 05:41, after the GDS had been prepared.
+The deck had not finished after 288 minutes (301 minutes in all) and was stopped at 10:29 so that
+the release could land. It wrote no report, so the extra rule sets count as not run on release
+1.1, as set 4 did on release 1.0.

@@ -73,8 +73,9 @@ Open:
 - The kit's extra DRC rule sets are left out of both sign-off configurations, as the command does
   for a release of over 10,000 cells, because they take hours on this die. On the release 1.0 GDS
   sets 0, 1, 2, 3 and 5 gave no marker and set 4 had not finished after 226 minutes. On the release
-  1.1 GDS the command's drc check with the extra rules (the kit's maximal deck, one process) had
-  not finished after 92 minutes when this was written, and is not counted as run (record of run 10).
+  1.1 GDS the command's drc check with the extra rules, which now runs all sets together as the
+  kit's maximal deck in one process, had not finished after 301 minutes and was stopped, so no
+  set counts as run (record of run 10).
 - The kit's density rules were not run. The block has no metal fill, and the chip fills after
   placing it.
 - Four mutants survive sign-off's draw within its bars, the same four in both releases. Three change
