@@ -88,7 +88,11 @@ Where the cells went
 --------------------
 
 Of the 117 added cells, 82 are the copied cones (16 NAND2, 12 NOR2, 9 AOI22, 8 XOR and XNOR of the
-hash, and inverters and AND gates) and 35 are repair buffers and hold cells. They lie in the central
+hash, and inverters and AND gates) and 35 are repair cells: 26 buffers (12 ``rebuffer``, 10
+``load_slew``, 4 ``fanout``), 4 hold cells and 5 gates (``remap``). The stage's line "repair added
+30 cells" is net of what repair took out: its setup step rebuilt five cones of logic and so
+replaced five of the 87 copied cells by the five ``remap`` gates, leaving 82 copied cells (the
+names were counted in the DEFs of runs 9 and 10). They lie in the central
 channel beside the occupancy logic, next to the table address and entry registers, in the column
 gap where the way enables run to the memories, and in the west column at the intake. Run 10's
 picture marks them in red over the released cells (grey) and the memories (blue):
