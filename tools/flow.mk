@@ -54,7 +54,8 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_st
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: floorplan place cts global-route route final place-check check-floorplan layout-picture routed-picture equiv-placed
+.PHONY: floorplan place cts global-route route final place-check check-floorplan layout-picture routed-picture equiv-placed \
+  paths-by-class
 
 # The flow reads the constraints once, when it loads the netlist, so a
 # change to either starts it from there. Both are copied only when their content differs, so
@@ -136,3 +137,15 @@ routed-picture: $(ROUTED_PICTURE_DEF)
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_WORK)/routed PICTURE_PIXELS=440 \
 	QT_QPA_PLATFORM=offscreen openroad -exit $(ROOT)/flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1
 	cp $(FLOW_WORK)/routed_cells.png runs/cfm_routed.png
+
+# Worst paths by class of one stage's database, for the run records:
+# make paths-by-class PATHS_STAGE=3_place PATHS_PARASITICS=placement (or 4_cts, 5_1_grt with global_routing)
+PATHS_STAGE ?= 3_place
+PATHS_PARASITICS ?= placement
+
+paths-by-class:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/paths_by_class.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) \
+	  PATHS_DB=$(FLOW_RESULTS)/$(PATHS_STAGE).odb PATHS_PARASITICS=$(PATHS_PARASITICS) \
+	  PATHS_OUT=$(FLOW_REPORTS)/paths_$(PATHS_STAGE).txt > $(FLOW_LOGS)/paths_$(PATHS_STAGE).run.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/paths_$(PATHS_STAGE).run.log; exit 1; }
+	sed -n '1,/^$$/p' $(FLOW_REPORTS)/paths_$(PATHS_STAGE).txt
