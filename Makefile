@@ -82,3 +82,51 @@ signoff:
 # Chain description from the final layout, committed with its generator
 scan-chains:
 	python3 scripts/chain_description.py $(BUILD)/flow/results/final.def --out doc/scan_chains.rst
+
+# Release 1.2: the 125 MHz grade of release 1.1, on the same outline, pins and taps. Its sources are
+# release 1.0's with release 1.1's patches and the grade's own in cfm125/, applied to a copy that
+# builds in a folder of its own. Files whose content is unchanged keep their dates in the copy, so
+# that no stage reruns for a fresh copy.
+G125_BUILD := $(BUILD)/g125
+G125_SOURCE := $(G125_BUILD)/source
+G125_PATCHES := $(ECO_PATCHES) $(sort $(wildcard cfm125/*.patch))
+G125_LAYOUT := $(G125_BUILD)/flow/results/ihp-sg13g2/cfm/base
+G125 = $(MAKE) --no-print-directory -C $(G125_SOURCE) BUILD=$(G125_BUILD) THREADS=$(THREADS)
+
+.PHONY: source-125 synth-125 place-125 final-125 handoff-125 signoff-125 handoff-timing-125 paths-125
+
+source-125:
+	rm -rf $(G125_BUILD)/staged
+	mkdir -p $(G125_BUILD)/staged $(G125_SOURCE)
+	cp -r $(ECO_COPY) $(G125_BUILD)/staged/
+	for patch in $(G125_PATCHES); do patch -p1 -s -d $(G125_BUILD)/staged < $$patch || exit 1; done
+	rsync -rlc --delete $(G125_BUILD)/staged/ $(G125_SOURCE)/
+	rm -rf $(G125_BUILD)/staged
+	python3 scripts/eco_design.py $(G125_SOURCE)/design.json --root $(patsubst $(ROOT)/%,%,$(G125_SOURCE)) \
+	  --copy-flow --out $(G125_BUILD)/design.json
+
+synth-125: source-125
+	$(G125) synth
+
+# Through placement and scan stitching, with the placement checks
+place-125: synth-125
+	$(G125) place-check
+
+final-125: synth-125
+	$(G125) final
+
+# Worst paths by class of a stage: make paths-125 PATHS_STAGE=4_cts
+paths-125:
+	$(G125) paths-by-class PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS)
+
+handoff-125: final-125
+	$(G125) handoff HANDOFF=$(G125_BUILD)/handoff HANDOFF_PIN_ANTENNAS=1
+
+handoff-timing-125:
+	$(G125) handoff-timing HANDOFF=$(G125_BUILD)/handoff SIGNOFF_REPORT=$(BUILD)/signoff/cfm125/report.json
+
+# Sign-off of the grade: its build, views and the same checks as make signoff with its configuration
+signoff-125:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm125.toml \
+	  SIGNOFF_BUILDS="source-125 synth-125 final-125 handoff-125" SIGNOFF_DEF=$(G125_BUILD)/flow/results/final.def \
+	  SCAN_LAYOUT=$(G125_LAYOUT)/6_final DFT_WORK=$(G125_BUILD)/dft HANDOFF=$(G125_BUILD)/handoff
