@@ -125,8 +125,9 @@ handoff-125: final-125
 handoff-timing-125:
 	$(G125) handoff-timing HANDOFF=$(G125_BUILD)/handoff SIGNOFF_REPORT=$(BUILD)/signoff/cfm125/report.json
 
-# Sign-off of the grade: its build, views and the same checks as make signoff with its configuration
+# Sign-off of the grade: its build and views, the builds of release 1.0 and 1.1 that its frozen check
+# starts from, and the same checks as make signoff with its configuration
 signoff-125:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm125.toml \
-	  SIGNOFF_BUILDS="source-125 synth-125 final-125 handoff-125" SIGNOFF_DEF=$(G125_BUILD)/flow/results/final.def \
+	  SIGNOFF_BUILDS="synth final eco-synth eco-layout source-125 synth-125 final-125 handoff-125" SIGNOFF_DEF=$(G125_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G125_LAYOUT)/6_final DFT_WORK=$(G125_BUILD)/dft HANDOFF=$(G125_BUILD)/handoff

@@ -31,6 +31,10 @@ step function signoff run signoff/cfm.toml --only lock,design,bench,mutants,cove
 step eco-source make eco-source
 step eco-function signoff run signoff/cfm_eco.toml --only lock,design,bench -j 8 --out build/ci/signoff-eco-function
 
+# The 125 MHz grade: its copy, and the design and testbench checks on it with the 8.0 ns clock
+step grade-source make source-125
+step grade-function signoff run signoff/cfm125.toml --only lock,design,bench -j 8 --out build/ci/signoff-grade-function
+
 # Layout through global placement and scan stitching, with its own checks
 step synthesis make synth
 step placement make place-check
