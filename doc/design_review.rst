@@ -9,7 +9,14 @@ the TAP reset changed the architecture (its cases 1 to 6 in that order). Rows 18
 the review of the retire write of release 1.1, which worked frame starts right after a core reset
 and after a BIST, back-to-back and one-beat frames, a BIST requested while a frame-start beat waits
 in the hold queue, a frame start with the output FIFO full, the frame number's wrap and the largest
-age of an entry, and found no fault in the design beyond row 19. The last column names the testbench run that must show the
+age of an entry, and found no fault in the design beyond row 19. Rows 20 to 27 come from the review
+of the 125 MHz grade's plan, which worked the memory read path with the early clock at the slow
+corner, hold at the memory inputs, back-to-back beats to one bucket in the occupancy update, ready
+and the intake register within 2.47 ns, the BIST comparators and bus at 125 MHz, scan capture with
+the memory clocks skewed and the retire write at a frame swap. It found no timing or function fault
+in the read path, the occupancy update, the intake register, the BIST paths, scan or the retire
+write, and the faults in rows 20 to 25. Rows 26 and 27 are the grade's own design-review items that
+need a run. The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -188,3 +195,74 @@ RTL and on the final netlist.
        tags come round. It fails on release 1.0, on a retire of bucket 0 alone, and on a retire
        that leaves out either set.
      - ``+test=frames`` (alias case)
+   * - 20
+     - Hold at the memory inputs with the early clock. The plan derived the early amount from the
+       fast corner alone, with a fast-corner delay of 60% of the slow one and the memories' slow
+       hold time. With ideal clocks the inputs miss hold by 0.71 ns at the slow corner and by
+       0.35 ns at the fast one (with the flow's 0.15 ns on the memory pins), and the fast corner's
+       delays are about half the slow ones, so 0.8 ns early leaves misses at both corners.
+     - medium
+     - The early amount is derived from both corners: the fast corner asks 2 x (0.35 + 0.1) =
+       0.9 ns and the slow one 0.81 ns at the slow corner, so the tree step aims at 1.0 ns and
+       takes no memory under 0.85 or over 1.5 ns. Its report gives each memory's amount at both
+       corners.
+     - the grade's sign-off, hold in every mode at the slow and fast corners (record of run 14),
+       and the tree step's memory report
+   * - 21
+     - The tree net that fed the eight memory buffers of ways 0 to 3 drove 10 loads, against the
+       fanout limit of 8 that holds for clocks too.
+     - high
+     - The tree step counts the loads of each tree net and takes a net only while it has room
+       under 8, or goes a level up.
+     - the grade's sign-off, electrical check (record of run 14)
+   * - 22
+     - The tree step took the new buffer and its wire as 0.2 ns where 0.21 to 0.50 ns was seen,
+       so the memories came out 0.53 to 1.03 ns early, and nothing checked the amount.
+     - medium
+     - The new stage is taken as 0.3 ns, a memory short of the lower bound moves up a level (at
+       most three times), and the step fails if any memory ends outside the bounds or if no
+       memory is found.
+     - the tree step's memory report of run 14
+   * - 23
+     - The ready output's load was the wire to the port: the placer put the ready flip-flop among
+       its loads, 1.1 mm from the port, so its output and its own clock leaf crossed the die. The
+       buffer in front of its loads in the block did not act on that.
+     - low
+     - The tree step moves the ready flip-flop beside the output buffer at the port, with its own
+       leaf there, once its loads in the block hang on their own buffer. The buffer adds only
+       delay on paths that are registered at the next edge, so function is unchanged.
+     - the grade's sign-off, port budget on ``s_axis_tready`` in every mode and corner;
+       equivalence of the final netlist with the RTL; ``+test=backpressure`` and
+       ``+test=workload`` on the final netlist
+   * - 24
+     - The plan's figures disagreed with one another and with the reports (input setup of 2.96,
+       2.4 and 2 ns against 1.83 and 1.41 ns reported), and it expected repair to resize
+       ``previous_frame``'s drivers, which it did not need to.
+     - low
+     - The specification's grade section gives the figures from the reports of runs 12 to 14.
+     - none (documents)
+   * - 25
+     - The eight memories of ways 0 to 3 now take their clock within 40 ps of one another, where
+       the tree spread them over 0.2 ns, which raises the peak supply current.
+     - low
+     - None. Static drop does not change with the spread, and dynamic drop is not a check of
+       this block. It is listed among the residual risks.
+     - none
+   * - 26
+     - The west and east ports of the grade keep the chip's 5.53 and 3.83 ns outside the block,
+       so the block has 2.47 ns for the intake register and ready (insertion included) and
+       4.17 ns at the east port.
+     - high
+     - The grade's constraints give both budgets in ns, in functional and BIST use, and the
+       scan modes keep their shares of the 40 ns clock.
+     - the grade's sign-off, port budgets on ``s_axis_*`` and ``m_axis_*`` in every mode and
+       corner (record of run 14)
+   * - 27
+     - A fix for the grade in the shared RTL or mode constraints would change release 1.0's
+       netlist and cell names, and release 1.1's frozen check names release 1.0's cells.
+     - high
+     - The grade builds from its own copy with patches of its own, and nothing that release
+       1.0's build reads changes.
+     - ``make signoff`` and ``make eco-signoff`` on a clean checkout after the grade, with the
+       record check against ``runs/signoff.csv`` and release 1.0's routed DEF unchanged
+       (record of run 15)

@@ -779,6 +779,169 @@ gates of the old cones. The bounds of the change's own sign-off goals follow fro
        that the new cells tap and the inputs of the removed gates), and the router may rip up
        neighbours where the incremental route crowds, so twice that
 
+125 MHz grade
+=============
+
+Release 1.2 is a second speed grade of the block: release 1.1's function with ``core_clk`` at
+8.0 ns (125 MHz), on the same outline, pins, pin order and supply taps as release 1.1, so that the
+chip can place either grade in the same slot. The function, the latency of 7 core cycles and the
+ready stall are those of release 1.1 cycle for cycle, and the grade runs every testbench run of
+release 1.1 at 8.0 ns. We build it from a copy of its own, as release 1.1: release 1.0's sources,
+release 1.1's patches in ``eco/`` and the grade's own patches in ``cfm125/`` (the clock period and
+port budgets, and the clock tree step), with a build folder of its own. Neither earlier release
+reads a file of the grade, so both still rebuild to the same layouts.
+
+Clocks and port budgets
+-----------------------
+
+Only the core clock changes. Its setup uncertainty stays 3% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - functional
+     - scan modes
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 8.0 ns
+     - 40 ns
+     - 0.24 ns
+     - 50 ps
+   * - ``apb_pclk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns
+     - 50 ps
+   * - ``tap_tck``
+     - 40 ns
+     - 40 ns
+     - 1.2 ns
+     - 50 ps
+
+The chip's paths outside the block do not get shorter with the clock, so the west and east
+budgets keep their figures in ns and the time inside the block shrinks by the 0.51 ns of the
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - ports
+     - outside the block
+     - inside the block
+     - counted from
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 5.53 ns
+     - 2.47 ns
+     - the edge at the ``core_clk`` pin, so the inside time includes insertion
+   * - ``m_axis_*``
+     - 3.83 ns each way
+     - 4.17 ns
+     - the mean clock arrival at the port registers
+   * - APB, TAP and scan pins
+     - 50% of their clock
+     - 50%
+     - the mean clock arrival (10 ns of ``apb_pclk``, 20 ns of ``tap_tck``, 4.0 ns of ``core_clk``)
+   * - west and east in shift and capture
+     - 65% and 45% of 40 ns
+     - 14 and 22 ns
+     - as in functional use
+
+The ready output must leave within 2.47 ns of the clock pin. The early branch from the pin (port,
+root buffer and leaf buffer) takes about 0.55 ns at the slow corner, the flip-flop 0.5 to 0.9 ns
+depending on its load, and the output buffer 0.3 to 0.6 ns, so with the 0.24 ns uncertainty at
+most about 0.9 ns is left. In the trial the placer put the ready flip-flop among its loads in the
+block, 1.1 mm from the port, so its output and its clock leaf each crossed the die, and ready met
+the budget by only 0.13 ns after the clock tree. The tree step therefore moves the ready flip-flop
+beside the output buffer at the port, with a leaf buffer of its own there, and puts a buffer in
+front of its loads inside the block, which are all registered at the next edge. The intake
+register takes the beat 5.53 ns after the pin's edge plus the input buffer and the hold cell that
+the zero minimum input delay asks for (about 0.6 ns at the slow corner), and captures it on the
+early branch less setup and uncertainty, which leaves about 1.4 ns.
+
+Memories clocked early
+----------------------
+
+Each memory's read data come about 6.5 ns after its clock at the slow corner (6.8 ns with the late
+derate) and are registered at its pins. The read registers sit behind their clock gates, which
+clock them 0.3 to 0.5 ns after a plain leaf, so the read paths meet 8.0 ns with about 0.6 to
+0.9 ns even with the memories on their own leaves. The memory inputs are the other way round. In
+the placed trial, with ideal clocks, they had 2.96 ns of setup to spare and missed hold by up to
+0.71 ns at the slow corner and 0.35 ns at the fast one, with the 0.15 ns of hold uncertainty that
+the flow puts on the memory clock pins. The memories' hold times are large (``A_DIN`` 0.89 to
+1.06 ns at the slow corner and 0.32 to 0.41 ns at the fast one), which is where the misses come
+from.
+
+We therefore clock every memory early. A memory clocked E ns early gives its inputs E ns more hold
+and E ns less setup, and its read paths E ns more. Fast-corner delays are about half the slow ones
+in this library, so clearing both misses and the flow's 0.1 ns margin without hold cells takes
+about 0.9 ns at the slow corner. The upper bound comes from setup: 1.5 ns still leaves the inputs
+about 1.4 ns. Below 0.5 ns hold repair has more than about 0.3 ns to add at the memory inputs, so
+that is the lower bound.
+
+The tree step builds the tree as usual and then takes each memory off its leaf. A buffer beside
+the memory's clock pins (``A_CLK`` and ``A_BIST_CLK``) is fed from a net of the tree above that
+leaf. The step times the buffer on every such net that still has room under the fanout limit of 8
+and keeps the one that comes nearest to 0.9 ns. A net high in the tree lies far from the memory,
+so its wire takes back what its level gives, and the tree's levels are about 0.25 ns apart. Since
+the memories that follow load the same trunk nets, a memory left under the lower bound then
+chooses again from its tap upwards. The step fails if any memory ends outside the bounds. Its
+report gives each memory's amount at the slow and the fast corner (run 14: 0.56 to 1.00 ns at the
+slow corner and 0.19 to 0.43 ns at the fast one). Scan does not pass through the memories, and in
+capture at 40 ns the skew costs nothing.
+
+RTL
+---
+
+The grade has no RTL change of its own. In the placed trial with ideal clocks every class of path
+met 8.0 ns (see the table), and the worst path of release 1.1, from ``previous_frame`` to the ways'
+candidate registers, had 1.6 ns. In release 1.1 that path met 8.51 ns by only 0.34 ns with weak
+drivers on long nets (a ``sdfrbp_1`` and a ``buf_1`` driving 187 and 208 fF, each about 1.2 ns).
+At 8.0 ns the grade's layout still meets it with the same kind of drivers, and the S5 compare is
+its worst path class at sign-off.
+
+.. list-table:: Worst paths of the placed trial at 8.0 ns, slow corner for setup and fast for hold, ideal clocks (run 12)
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - class
+     - setup (ns)
+     - hold (ns)
+   * - memory read data to their registers
+     - +0.530
+     - +2.235
+   * - memory inputs
+     - +2.962
+     - -0.352
+   * - ``previous_frame`` to the candidate registers
+     - +1.623
+     - +0.725
+   * - occupancy update
+     - +1.316
+     - +0.159
+   * - west inputs (``s_axis``)
+     - +1.442
+     - +0.097
+   * - ``s_axis_tready``
+     - +0.826
+     - +0.510
+   * - east outputs (``m_axis``)
+     - +2.800
+     - +0.173
+   * - ``m_axis_tready``
+     - +0.696
+     - +0.335
+   * - BIST controller to the comparators and memories
+     - +0.969
+     - -0.304
+
+Hold is repaired after the clock tree, so the trial's hold misses are what repair would have to
+buffer. The BIST controller's hold miss is at the memories' BIST inputs, which the early clock
+clears too.
+
 Verification
 ============
 
