@@ -68,6 +68,9 @@ signoff:
 	step "supply taps on abstract" python3 scripts/check_lef_taps.py $(HANDOFF)/cfm.lef; \
 	step "ports of hand-off views" python3 scripts/check_views.py --lef $(HANDOFF)/cfm.lef \
 	  $(foreach corner,slow typ fast,--lib $(HANDOFF)/cfm_$(corner).lib) --netlist $(HANDOFF)/cfm.v; \
+	if [ -n "$(SIGNOFF_SAME_ABSTRACT)" ]; then \
+	  step "abstract as the other grade" python3 scripts/compare_abstracts.py $(SIGNOFF_SAME_ABSTRACT) $(HANDOFF)/cfm.lef; \
+	fi; \
 	for corner in $(SIGNOFF_CORNERS); do \
 	  step "parasitics, $${corner%%_*} corner" python3 scripts/compare_spef.py $(HANDOFF)/cfm_$${corner%%_*}.spef \
 	    $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/$$corner.spef; \
@@ -129,5 +132,6 @@ handoff-timing-125:
 # starts from, and the same checks as make signoff with its configuration
 signoff-125:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm125.toml \
-	  SIGNOFF_BUILDS="synth final eco-synth eco-layout source-125 synth-125 final-125 handoff-125" SIGNOFF_DEF=$(G125_BUILD)/flow/results/final.def \
-	  SCAN_LAYOUT=$(G125_LAYOUT)/6_final DFT_WORK=$(G125_BUILD)/dft HANDOFF=$(G125_BUILD)/handoff
+	  SIGNOFF_BUILDS="synth final eco-synth eco-layout eco-handoff source-125 synth-125 final-125 handoff-125" SIGNOFF_DEF=$(G125_BUILD)/flow/results/final.def \
+	  SCAN_LAYOUT=$(G125_LAYOUT)/6_final DFT_WORK=$(G125_BUILD)/dft HANDOFF=$(G125_BUILD)/handoff \
+	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef
