@@ -132,11 +132,12 @@ layout-picture: $(FLOW_WORK)/results/placed.def
 
 # Small picture of the routed layout for the README, committed with this rule
 ROUTED_PICTURE_DEF ?= $(FLOW_WORK)/results/final.def
+ROUTED_PICTURE_OUT ?= runs/cfm_routed.png
 
 routed-picture: $(ROUTED_PICTURE_DEF)
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PREFIX=$(FLOW_WORK)/routed PICTURE_PIXELS=440 \
 	QT_QPA_PLATFORM=offscreen openroad -exit $(ROOT)/flow/picture.tcl > $(FLOW_LOGS)/routed_picture.log 2>&1
-	cp $(FLOW_WORK)/routed_cells.png runs/cfm_routed.png
+	cp $(FLOW_WORK)/routed_cells.png $(ROUTED_PICTURE_OUT)
 
 # Worst paths by class of one stage's database, for the run records:
 # make paths-by-class PATHS_STAGE=3_place PATHS_PARASITICS=placement (or 4_cts, 5_1_grt with global_routing)
