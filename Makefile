@@ -96,7 +96,8 @@ G125_PATCHES := $(ECO_PATCHES) $(sort $(wildcard cfm125/*.patch))
 G125_LAYOUT := $(G125_BUILD)/flow/results/ihp-sg13g2/cfm/base
 G125 = $(MAKE) --no-print-directory -C $(G125_SOURCE) BUILD=$(G125_BUILD) THREADS=$(THREADS)
 
-.PHONY: source-125 synth-125 place-125 final-125 handoff-125 signoff-125 handoff-timing-125 paths-125
+.PHONY: source-125 synth-125 place-125 final-125 handoff-125 signoff-125 handoff-timing-125 paths-125 \
+  scan-chains-125 pictures-125
 
 source-125:
 	rm -rf $(G125_BUILD)/staged
@@ -127,6 +128,16 @@ handoff-125: final-125
 
 handoff-timing-125:
 	$(G125) handoff-timing HANDOFF=$(G125_BUILD)/handoff SIGNOFF_REPORT=$(BUILD)/signoff/cfm125/report.json
+
+# Chain description of the grade's layout, committed with its generator
+scan-chains-125:
+	python3 scripts/chain_description.py $(G125_BUILD)/flow/results/final.def \
+	  --title "Scan chains of the 125 MHz grade" --out doc/scan_chains_125.rst
+
+# Picture of the grade's routed layout for the README, committed with this rule
+pictures-125:
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(G125_BUILD)/flow/results/final.def \
+	  ROUTED_PICTURE_OUT=runs/cfm125_routed.png
 
 # Sign-off of the grade: its build and views, the builds of release 1.0 and 1.1 that its frozen check
 # starts from, and the same checks as make signoff with its configuration
