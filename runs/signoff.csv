@@ -17,6 +17,24 @@ cfm,setup_slack_ns,0.337416
 cfm,synth_cells,22744
 cfm,timed_endpoints,69176
 cfm,wire_length_um,2.46122e+06
+cfm125,bench_bist_cycles,5640
+cfm125,bench_bist_end_ns,50222
+cfm125,bench_bist_start_ns,5102
+cfm125,bench_latency_cycles,7
+cfm125,bench_signatures_per_kcycle,998
+cfm125,cell_area_um2,659407
+cfm125,core_area_um2,4.40234e+06
+cfm125,die_area_um2,4.49579e+06
+cfm125,excepted_endpoints,1772
+cfm125,exceptions,23
+cfm125,hold_slack_ns,0.051807
+cfm125,max_delays_ns,68
+cfm125,period_ns,8
+cfm125,power_mw,95.4107
+cfm125,setup_slack_ns,0.185961
+cfm125,synth_cells,21961
+cfm125,timed_endpoints,69176
+cfm125,wire_length_um,2.50527e+06
 cfm_eco,bench_bist_cycles,5640
 cfm_eco,bench_bist_end_ns,53424
 cfm_eco,bench_bist_start_ns,5427
