@@ -1,4 +1,5 @@
-# Hand-off views of the routed block, written by laypnr from the final database
+# Hand-off views of the routed block, written by laypnr from the final database (parasitics by
+# OpenROAD from the final DEF)
 
 .PHONY: handoff
 
@@ -7,6 +8,11 @@ HANDOFF_LAYOUT ?= $(FLOW_RESULTS)
 HANDOFF_DB = $(HANDOFF_LAYOUT)/6_final.odb
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_RUN = $(LAYPNR) -no_init -exit -threads $(THREADS)
+# Extraction runs in OpenROAD, which the sign-off command extracts with: on the 125 MHz grade's
+# layout, laypnr's extract_parasitics with the same rules gave nets under 20 fF a median 7% more
+# capacitance than OpenROAD's (1.7% in all), and the hand-off timing then read setup 61 ps under
+# sign-off; OpenROAD's on the same DEF equals sign-off's parasitics net for net
+HANDOFF_EXTRACT_RUN = openroad -no_init -exit -threads $(THREADS)
 HANDOFF_CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bist shift capture
@@ -31,11 +37,12 @@ $(HANDOFF)/cfm.v: $(HANDOFF_LAYOUT)/6_final.v
 	cp $< $@
 
 # Parasitics: nominal extraction, and the other corners through the unit line
-$(HANDOFF)/cfm_typ.spef: $(HANDOFF_DB) flow/extract_corner.tcl
+$(HANDOFF)/cfm_typ.spef: $(HANDOFF_LAYOUT)/6_final.def flow/extract_corner.tcl
 	@echo "parasitics, typical: $@"
 	@mkdir -p $(HANDOFF_LOGS)
-	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=typ HANDOFF_RULES=$(HANDOFF_RCX_RULES) HANDOFF_OUT=$@ \
-	  $(HANDOFF_RUN) flow/extract_corner.tcl > $(HANDOFF_LOGS)/cfm_typ_spef.log 2>&1 \
+	@HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(HANDOFF_LAYOUT)/6_final.def HANDOFF_CORNER=typ \
+	  HANDOFF_RULES=$(HANDOFF_RCX_RULES) HANDOFF_OUT=$@ \
+	  $(HANDOFF_EXTRACT_RUN) flow/extract_corner.tcl > $(HANDOFF_LOGS)/cfm_typ_spef.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_typ_spef.log; exit 1; }
 
 $(HANDOFF)/cfm_slow.spef $(HANDOFF)/cfm_fast.spef: $(HANDOFF)/cfm_%.spef: $(HANDOFF)/cfm_typ.spef
