@@ -42,6 +42,67 @@ The chip replaces the other views with those of ``make eco-handoff`` (in ``build
    * - ``cfm.lef``
      - none
 
+125 MHz grade
+=============
+
+Release 1.2 is a faster grade of release 1.1 for a camera with a higher frame rate: the same
+function, latency and stall with ``core_clk`` at 8.0 ns (125 MHz). It has the same outline, ports,
+pin shapes, pin order, supply straps and taps as release 1.1, so the chip can place either grade
+in the same slot with the same floorplan and power grid. Its views come from ``make handoff-125``
+(in ``build/g125/handoff/``). Every view is the grade's own, since it is a layout of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - difference from release 1.1
+   * - ``cfm.lef``
+     - The outline, the pins with their directions, uses and shapes, and the supply straps are the
+       same (checked by ``scripts/compare_abstracts.py`` in ``make signoff-125``). The antenna
+       figures follow the grade's own routes and cells: of the 242 pins, 86 have other gate or
+       diffusion areas (for example ``core_clk`` 1.4508 um2 of gate against 2.1762, and most
+       ``m_axis_tdata`` bits 0.6324 um2 of diffusion against 0.7086), 65 the same areas given on
+       another top layer, and 199 differ in some antenna figure (run 14). The chip runs its antenna
+       check on its routes to the pins with the grade's own abstract.
+   * - ``cfm.gds``, ``cfm.v``, ``cfm_*.spef``
+     - a layout of their own, with the same ports
+   * - ``cfm_*.lib``
+     - the same pins, with the grade's own arcs and figures, at the functional constraints of
+       8.0 ns
+   * - ``cfm_*.sdc``
+     - ``core_clk`` at 8.0 ns in func and bist, the west and east budgets in ns (below), the scan
+       modes as in release 1.1
+
+The chip's side of the ports keeps its delays in ns, so the budgets outside the block are those of
+release 1.1: 5.53 ns before the west port, counted from the ``core_clk`` pin, and 3.83 ns after the
+east port each way, counted from the mean clock arrival at the port registers. Inside the block the
+grade leaves the feature input 2.47 ns, insertion included, and the vector output 4.17 ns. In the
+grade the ``s_axis_tready`` flip-flop stands beside its output buffer at the west edge with a leaf
+buffer of its own, and its clock arrives 0.41 ns after the pin at the slow corner (the flow's figure
+after global routing in run 14). Its memories take the core clock 0.56 to 1.00 ns before their own leaves
+(specification, 125 MHz grade), which changes nothing outside the block.
+
+.. list-table:: Power at the BIST workload, all 12 macros at once, the heaviest load (sign-off's figures, typical corner)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - grade
+     - total
+     - macros
+     - static IR drop VDD / VSS at the five taps
+   * - release 1.1, 117.5 MHz (run 10)
+     - 89.5 mW
+     - 76.2 mW
+     - 0.66% / 0.83%
+   * - release 1.2, 125 MHz (run 14)
+     - 95.4 mW
+     - 81.0 mW
+     - 0.82% / 0.84%
+
+The macros' power comes from the SRAM Liberty models, so both rows are estimates. The BIST run
+takes the same 5,640 cycles in both grades, 45.1 us at 125 MHz against 48.0 us at 117.5 MHz.
+
 Supplies and taps
 =================
 
@@ -170,7 +231,10 @@ domains and its lockup latches. To shift:
 
 The chain description is generated from the routed layout of release 1.1 (run 10), where it is the
 same as on release 1.0's, since the change added no flip-flop. The scan shift simulation flushed
-every chain of that layout's netlist with no wrong or unknown bit.
+every chain of that layout's netlist with no wrong or unknown bit. The 125 MHz grade is a layout of
+its own, with the same 8 chains of 755 or 756 flip-flops and 2 lockup latches in another order, so
+its tester program takes the grade's own chain description (``doc/scan_chains_125.rst``), whose
+chains the scan shift simulation flushed in run 14.
 
 Memory BIST
 ===========
@@ -210,9 +274,14 @@ Hand-off views
      - sign-off's gate-level runs of all 12 testbench runs from four starts, and its equivalence
        with the RTL (scan held off)
    * - ``cfm_typ.spef``, ``cfm_slow.spef``, ``cfm_fast.spef``
-     - an extraction of the routed database with the kit's nominal rules. The slow and fast files
-       scale its capacitance by 1.12 and 0.88, as sign-off's corners do, with resistance nominal.
-     - total capacitance against sign-off's own extraction of the same layout (within 2.5% in capacitance and 0.4% in resistance at each corner, checked by make signoff)
+     - an extraction of the final DEF with the kit's nominal rules by OpenROAD's extractor, the one
+       that sign-off runs. The slow and fast files scale its capacitance by 1.12 and 0.88, as
+       sign-off's corners do, with resistance nominal. Views written before release 1.2 came from
+       the layout tool's own extraction, which gives short nets up to 7% more capacitance (tools
+       page, Notes).
+     - total capacitance and resistance against sign-off's own extraction of the same layout
+       (within 2.5% and 0.4% at each corner, checked by make signoff; the grade's files equal
+       sign-off's in run 14)
    * - ``cfm_slow.lib``, ``cfm_typ.lib``, ``cfm_fast.lib``
      - timing models at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, each
        written in a session with that corner's libraries and parasitics alone, from the functional
@@ -223,8 +292,9 @@ Hand-off views
        resolved against its clock tree
      - each mode timed at each corner on ``cfm.v`` and the SPEF files by ``make handoff-timing``.
        In run 10 the worst setup and hold slacks of all 24 mode and corner pairs were within 15 ps
-       of sign-off's (setup up to 14.8 ps lower, because the hand-off extraction gives 2.5% more
-       capacitance)
+       of sign-off's (setup up to 14.8 ps lower, because the layout tool's extraction gave 2.5%
+       more capacitance); in run 14, with the grade's views extracted as sign-off extracts, within
+       1 ps, after the layout tool's extraction had read setup 61 ps low
 
 The timing models leave out the crossing bounds between the three clocks, which stay inside the
 block. Their figures at the memory pins rest on the SRAM Liberty models, as do the power and IR

@@ -1108,7 +1108,11 @@ Residual risks
 * The kit's extra DRC rule sets are not part of either sign-off configuration, as at a release of
   over 10,000 cells. On the release 1.0 GDS sets 0, 1, 2, 3 and 5 found no marker, and set 4 did
   not finish in 226 minutes. On the release 1.1 GDS the sets, run together as the kit's maximal
-  deck, did not finish in 301 minutes. Neither counts as run. The density rules are not run on the
+  deck, did not finish in 301 minutes. They were not started on the 125 MHz grade's GDS, which has
+  the same die and macros. Neither counts as run. The density rules are not run on the
   block, which has no metal fill; the chip fills after placing it.
+* The 125 MHz grade meets setup at the slow corner by 0.186 ns, at the ready flip-flop's input and
+  at the ways' candidate registers, on top of the 0.24 ns of uncertainty; its memories' early clock
+  rests on the SRAM Liberty models' clock-to-output and hold figures.
 * The cell and power figures rest on estimates and on the SRAM Liberty models. The IR drop was measured on
   the routed layout with the activity of the BIST run.
