@@ -120,8 +120,47 @@ step.
      - 0
      - 52.7%
      - `clean checkouts <10-clean-checkouts-1.1.rst>`_
+   * - 12
+     - placement at 8.0 ns, and the tree with release 1.1's tree step (125 MHz grade)
+     - 0 (+0.41, ideal clocks; +0.13 after the tree)
+     - 0
+     - not repaired (-0.35 at the memory inputs)
+     - not routed
+     - not routed
+     - 51%
+     - `125 MHz trial and plan <11-grade-trial-and-plan.rst>`_
+   * - 13
+     - GDS, sign-off's timing checks alone (125 MHz grade, first plan)
+     - 0 (+0.357, sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0
+     - 53%
+     - `125 MHz trial and plan <11-grade-trial-and-plan.rst>`_
+   * - 14
+     - GDS, sign-off (125 MHz grade, ``make signoff-125``)
+     - 0 (+0.186, sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `125 MHz sign-off <12-grade-signoff.rst>`_
+   * - 15
+     - GDS, sign-off of releases 1.0 and 1.1 from a clean checkout after the grade
+     - 0 (+0.337 and +0.253, sign-off)
+     - 0
+     - +0.049 and +0.050 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `clean checkouts after 1.2 <13-clean-checkouts-1.2.rst>`_
 
-The README's figures of release 1.1 come from run 10, the sign-off of the change on the routed
+The README's figures of release 1.2, the 125 MHz grade, come from run 14: ``signoff run
+signoff/cfm125.toml`` with the record option, which wrote the rows of ``cfm125`` in ``signoff.csv``,
+and ``make signoff-125`` on the same layout, which compared them. The figures of release 1.1 come
+from run 10, the sign-off of the change on the routed
 database of release 1.0, and those of release 1.0 from run 9, ``make signoff`` on a clean checkout
 of release 1.0 (commit d3cdd29), which rebuilt the layout of run 8 exactly and gave SIGNOFF PASS.
 The recorded figures are in ``signoff.csv``: the rows of ``cfm`` were written by the sign-off
