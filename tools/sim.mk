@@ -19,11 +19,14 @@ $(SIM_DIR)/runs.txt: design.json
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
-# A run passes when its last line is BENCH PASS and the simulator reported no failed assertion
-SIM_ASSERTION_FAILED := ProcAssertFail|assertion failed
+# A run passes when its last line is BENCH PASS, Poppy exits with 0, and it reported no failed
+# assertion and no $error. Poppy prints a $error (the SRAM models' checks) as an ERROR: line and
+# runs on to the bench's own verdict.
+SIM_ASSERTION_FAILED := ProcAssertFail|assertion failed|^ERROR:
 
 # One run: make sim TEST=workload
 sim: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
+	set -o pipefail; \
 	args="$$(grep -E -m1 -- '^\+test=$(TEST)( |$$)' $(SIM_DIR)/runs.txt || echo +test=$(TEST))"; \
 	poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args 2> $(SIM_DIR)/$(TEST).err | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
@@ -36,8 +39,9 @@ sim-all: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	  name=$$(echo "$$args" | sed -e 's/^+test=//' -e 's/ .*//'); \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args > $(SIM_DIR)/$$name.log 2> $(SIM_DIR)/$$name.err; \
+	  status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  if tail -n 1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS' \
+	  if [ $$status -eq 0 ] && tail -n 1 $(SIM_DIR)/$$name.log | grep -qx 'BENCH PASS' \
 	    && ! grep -Eq '$(SIM_ASSERTION_FAILED)' $(SIM_DIR)/$$name.log $(SIM_DIR)/$$name.err; then \
 	    printf 'PASS %-12s %5.1f s\n' $$name $$seconds; \
 	  else \
