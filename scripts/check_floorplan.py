@@ -2,6 +2,7 @@
 """Hold a placed layout (DEF) and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -25,6 +26,18 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS
 SCAN_CELL = re.compile(r"sg13g2_sdfrbp_\d+")
 LOCKUP_CELL = re.compile(r"sg13g2_dllrq_\d+")
 CHAINS = 8
+
+# Spare sets: the cells of one set, the share of row sites within reach of a set, and the share of
+# squares of two pitches inside the core that hold enough sets for a fix of a region
+SPARE_SET = {"inv0": "sg13g2_inv_1", "inv1": "sg13g2_inv_1", "nand2": "sg13g2_nand2_1",
+             "nor2": "sg13g2_nor2_1", "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1",
+             "a22oi": "sg13g2_a22oi_1", "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1",
+             "buf": "sg13g2_buf_1", "ff0": "sg13g2_dfrbpq_1", "ff1": "sg13g2_dfrbpq_1",
+             "hi": "sg13g2_tiehi", **{f"lo{n}": "sg13g2_tielo" for n in range(7)}}
+SPARE_REACH = 150.0
+SPARE_WITHIN_REACH = 98.5
+SPARE_REGION_SETS = 3
+SPARE_REGIONS = 97.5
 
 
 class Results:
@@ -443,6 +456,45 @@ def check_chains(layout, results):
                    f"at most 2%), {sum(lengths)} of {len(scan_cells)} scan cells")
 
 
+def check_spares(layout, results):
+    sets = defaultdict(dict)
+    for name, cell in layout["components"].items():
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if match:
+            sets[match.group(1)][match.group(2)] = cell
+    if not sets:
+        results.report("spare sets", True, "no spare cell in the layout")
+        return
+    incomplete = [number for number, cells in sets.items()
+                  if {role: cell["master"] for role, cell in cells.items()} != SPARE_SET]
+    in_chains = [f"spare_{number}_{role}" for number, cells in sets.items() for role, cell in cells.items()
+                 if SCAN_CELL.fullmatch(cell["master"])]
+    results.report("spare sets", not incomplete and not in_chains,
+                   f"{len(sets)} sets of {len(SPARE_SET)} cells, none a scan cell" if not incomplete and not in_chains
+                   else f"sets with other cells: {', '.join(sorted(incomplete)[:5])}; scan cells: {', '.join(in_chains[:5])}")
+
+    centers = [(sum(c["x"] for c in cells.values()) / len(cells), sum(c["y"] for c in cells.values()) / len(cells))
+               for cells in sets.values()]
+    x0, y0, x1, y1 = layout["die"]
+    samples = []
+    for _site, rx, ry, count_x, _count_y, step_x, _step_y in layout["rows"]:
+        for k in range(0, int(count_x), 20):
+            samples.append(((int(rx) + k * int(step_x)) / layout["units"], int(ry) / layout["units"]))
+    near = [min(math.hypot(x - cx, y - cy) for cx, cy in centers) for x, y in samples]
+    within = 100 * sum(d <= SPARE_REACH for d in near) / len(near)
+    enough = 0
+    for x, y in samples:
+        sx = min(max(x, x0 + SPARE_REACH), x1 - SPARE_REACH)
+        sy = min(max(y, y0 + SPARE_REACH), y1 - SPARE_REACH)
+        count = sum(abs(sx - cx) <= SPARE_REACH and abs(sy - cy) <= SPARE_REACH for cx, cy in centers)
+        enough += count >= SPARE_REGION_SETS
+    regions = 100 * enough / len(samples)
+    results.report("spare spread", within >= SPARE_WITHIN_REACH and regions >= SPARE_REGIONS,
+                   f"{within:.1f}% of row sites within {SPARE_REACH:g} um of a set (at least {SPARE_WITHIN_REACH:g}), "
+                   f"worst {max(near):.0f} um; {regions:.1f}% of {2 * SPARE_REACH:g} um squares with "
+                   f"{SPARE_REGION_SETS} sets or more (at least {SPARE_REGIONS:g})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -462,6 +514,7 @@ def main():
     check_layers(layout, settings, results)
     check_settings(settings, results)
     check_chains(layout, results)
+    check_spares(layout, results)
 
     print(f"floorplan check: {results.failed} failed")
     return 1 if results.failed else 0
