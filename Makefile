@@ -77,6 +77,13 @@ signoff:
 	done; \
 	step "timing of hand-off views" $(MAKE) --no-print-directory handoff-timing \
 	  SIGNOFF_REPORT=$(BUILD)/signoff/$(SIGNOFF_NAME)/report.json; \
+	if [ -n "$(SIGNOFF_SAME_NETS)" ]; then \
+	  step "released nets unchanged" python3 scripts/compare_nets.py $(SIGNOFF_SAME_NETS) $(SIGNOFF_DEF); \
+	fi; \
+	if [ -n "$(SIGNOFF_MASKS)" ]; then \
+	  step "masks of the fix" $(PYTHON_EXE) scripts/compare_gds_layers.py $(SIGNOFF_MASKS) \
+	    $(foreach layer,$(METAL_LAYERS),--allow $(layer)); \
+	fi; \
 	echo "== make signoff: results"; \
 	printf '%s' "$$results"; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: FAILED"; fi; \
@@ -146,3 +153,57 @@ signoff-125:
 	  SIGNOFF_BUILDS="synth final eco-synth eco-layout eco-handoff source-125 synth-125 final-125 handoff-125" SIGNOFF_DEF=$(G125_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G125_LAYOUT)/6_final DFT_WORK=$(G125_BUILD)/dft HANDOFF=$(G125_BUILD)/handoff \
 	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef
+
+# Release 1.3: the grade's layout with spare cells (the base), and the fix of the BIST idle cycle made
+# in metal on them. The fix's sources are the grade's with the patches in metal/, in a copy of their
+# own.
+METAL_BUILD := $(BUILD)/metal
+METAL_SOURCE := $(METAL_BUILD)/source
+METAL_PATCHES := $(G125_PATCHES) $(sort $(wildcard metal/*.patch))
+METAL = $(MAKE) --no-print-directory -C $(METAL_SOURCE) BUILD=$(METAL_BUILD) THREADS=$(THREADS)
+
+.PHONY: source-metal synth-metal
+
+source-metal:
+	rm -rf $(METAL_BUILD)/staged
+	mkdir -p $(METAL_BUILD)/staged $(METAL_SOURCE)
+	cp -r $(ECO_COPY) $(METAL_BUILD)/staged/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_BUILD)/staged < $$patch || exit 1; done
+	rsync -rlc --delete $(METAL_BUILD)/staged/ $(METAL_SOURCE)/
+	rm -rf $(METAL_BUILD)/staged
+	python3 scripts/eco_design.py $(METAL_SOURCE)/design.json --root $(patsubst $(ROOT)/%,%,$(METAL_SOURCE)) \
+	  --copy-flow --out $(METAL_BUILD)/design.json
+
+synth-metal: source-metal
+	$(METAL) synth
+
+-include tools/spares.mk
+
+.PHONY: handoff-spares handoff-metal signoff-spares signoff-metal
+
+handoff-spares: spares-layout
+	$(G125) handoff HANDOFF=$(SPARES_BUILD)/handoff HANDOFF_LAYOUT=$(SPARES_RESULTS) HANDOFF_PIN_ANTENNAS=1
+
+handoff-metal: metal-layout
+	$(METAL) handoff HANDOFF=$(METAL_BUILD)/handoff HANDOFF_LAYOUT=$(METAL_RESULTS) HANDOFF_PIN_ANTENNAS=1
+
+# Sign-off of the base and of release 1.3: the builds of every release that they start from, and
+# the same checks as make signoff with their configurations. The base also holds every released
+# net's wiring to release 1.2's, and release 1.3 holds the masks it changes to the listed layers.
+METAL_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+SPARES_BUILDS := synth final eco-synth eco-layout eco-handoff source-125 synth-125 final-125 spares-layout handoff-spares
+
+signoff-spares:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm125_spares.toml \
+	  SIGNOFF_BUILDS="$(SPARES_BUILDS)" SIGNOFF_DEF=$(SPARES_BUILD)/results/final.def \
+	  SCAN_LAYOUT=$(SPARES_RESULTS)/6_final DFT_WORK=$(SPARES_BUILD)/dft HANDOFF=$(SPARES_BUILD)/handoff \
+	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef \
+	  SIGNOFF_SAME_NETS=$(SPARES_START)
+
+signoff-metal:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm125_metal.toml \
+	  SIGNOFF_BUILDS="$(SPARES_BUILDS) source-metal synth-metal metal-layout handoff-metal" \
+	  SIGNOFF_DEF=$(METAL_BUILD)/results/final.def \
+	  SCAN_LAYOUT=$(METAL_RESULTS)/6_final DFT_WORK=$(METAL_BUILD)/dft HANDOFF=$(METAL_BUILD)/handoff \
+	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef \
+	  SIGNOFF_MASKS="$(SPARES_BUILD)/results/final.gds $(METAL_BUILD)/results/final.gds"
