@@ -16,7 +16,15 @@ and the intake register within 2.47 ns, the BIST comparators and bus at 125 MHz,
 the memory clocks skewed and the retire write at a frame swap. It found no timing or function fault
 in the read path, the occupancy update, the intake register, the BIST paths, scan or the retire
 write, and the faults in rows 20 to 25. Rows 26 and 27 are the grade's own design-review items that
-need a run. The last column names the testbench run that must show the
+need a run. Rows 28 to 32 come from the review of the plan for release 1.3's spare cells and
+metal-only fix, which worked a core reset mid-march, the spare flip-flop's clock, the spare budget,
+the tie route and the SRAM models' check. Row 33 was found by the directed reset run on the first
+RTL of the fix. Rows 34 to 44 come from a second review of release 1.3, in which a reviewer who had
+no part in the plan read the requirements and the specification's section on release 1.3, worked a
+core reset in every BIST state at three timings through release 1.2 and the fix (30 cases, all
+keeping the rule on the fix and 15 breaking it on release 1.2), applied the planned edit to the
+netlist and ran the scan shift simulation on it. Row 45 was found while the bench patch was
+written. The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -203,9 +211,9 @@ RTL and on the final netlist.
        delays are about half the slow ones, so 0.8 ns early leaves misses at both corners.
      - medium
      - The early amount is derived from both corners: the fast corner asks 2 x (0.35 + 0.1) =
-       0.9 ns and the slow one 0.81 ns at the slow corner, so the tree step aims at 1.0 ns and
-       takes no memory under 0.85 or over 1.5 ns. Its report gives each memory's amount at both
-       corners.
+       0.9 ns and the slow one 0.81 ns at the slow corner, so the tree step takes for each memory
+       the tree net nearest 0.9 ns early at the slow corner, and fails if any memory ends under
+       0.5 ns or over 1.5 ns. Its report gives each memory's amount at both corners.
      - the grade's sign-off, hold in every mode at the slow and fast corners (record of run 14),
        and the tree step's memory report
    * - 21
@@ -266,3 +274,148 @@ RTL and on the final netlist.
      - ``make signoff`` and ``make eco-signoff`` on a clean checkout after the grade, with the
        record check against ``runs/signoff.csv`` and release 1.0's routed DEF unchanged
        (record of run 15)
+   * - 28
+     - A core reset 3 ns after a march read at E0, released 2 ns later, clears ``bist_en`` at once,
+       so ``A_BIST_EN`` falls right after an operation. The same reset sets the sweep going, whose
+       enables reach the grid macros without a register, so both grid macros write at E1, inside
+       the reset. A sweep that waits one cycle after the reset ends touches neither edge.
+     - high
+     - ``A_BIST_EN`` is held one more edge after ``bist_en`` clears, by a copy with no reset on the
+       BIST engine's clock, and the grid's sweep enable waits for the end of the core reset, so E1
+       and E2 are idle on both ports (specification, The idle cycle around A_BIST_EN; row 33).
+     - the ``resets`` run with the models' check after a reset, failing on release 1.2 and passing
+       on release 1.3's RTL and both netlists (records of runs 16 and 17)
+   * - 29
+     - A spare flip-flop hooked to the nearest leaf: a full leaf of 8 loads goes to 9 and breaks the
+       fanout limit, and a leaf behind a clock gate that a reset holds shut never samples the
+       cleared ``bist_en``, so ``A_BIST_EN`` stays high through the sweep.
+     - medium
+     - The copy takes a leaf of its RTL clock (the BIST engine's, which opens during reset) with at
+       most 7 loads before, and the branch is timed at the fast corner.
+     - sign-off of release 1.3: fanout, equivalence with the clock check, hold at the fast corner;
+       the ``resets`` run on the final netlist (run 17)
+   * - 30
+     - The spare budget did not follow from its basis. About 60 sets put a set within 150 um of any
+       point, while release 1.1's retire write needed 8 XOR and 9 AOI22 cells in one region, about 9
+       sets in reach; sizing for that takes about 350 sets and 54.7% of the core, over 54.0%.
+     - medium
+     - The base is sized for the idle-cycle fix anywhere and a fix of about 25 gates and
+       4 flip-flops within about 300 um, within 54.0%, and the integration notes say that a change
+       of the retire write's size needs all layers.
+     - floorplan check of the base: utilization, spare types and spread (run 16)
+   * - 31
+     - Tie nets routed into a layout at +0.186 ns of setup and +0.052 ns of hold: release 1.1's
+       117 added cells moved 395 released nets and cost the worst path 84 ps, and about 3,600 spare
+       cells could move thousands.
+     - medium
+     - Ties go to their set's own tie cells on Metal1 and Metal2, with every released net held as
+       special wiring in a scratch layout, and a set whose ties can't be routed so is dropped. The
+       frozen figure of rerouted nets counts the new tie nets, so the base's own check compares
+       every released net's wiring with release 1.2's.
+     - sign-off of the base: frozen goals and timing in every mode and corner; the released nets'
+       check of ``make signoff-spares`` (run 16)
+   * - 32
+     - The SRAM models skip any change of ``A_BIST_EN`` within 16 edges of the previous one, and a
+       fall straight out of an operation, so a reset in ENABLE, at the first operation or
+       mid-march is never checked.
+     - low
+     - The bench patch checks every change after a core reset, with neither exemption, and the
+       ``resets`` run resets the core in ENABLE, at the first operation and mid-march, once held
+       over edges and once between two edges.
+     - the ``resets`` run (run 17)
+   * - 33
+     - The plan's grid enable waited for a copy of ``A_BIST_EN`` one edge late. A reset in the
+       ENABLE cycle clears ``bist_en`` before any edge has seen it, so both copies are still 0,
+       ``A_BIST_EN`` is a short pulse between E and E + 1, and the grid wrote at E + 1.
+     - high
+     - The grid's sweep enable is the sweep and'ed with the core's synchronized reset, which keeps
+       the grid idle through E1 and E2 after any reset, with one gate and no second flip-flop.
+     - the ``resets`` run's ENABLE cases, failing on the first RTL of the fix and passing on the
+       final one (run 17)
+   * - 34
+     - The fix's inverter drove the old ``bist_en`` net, which also fed ``u_bist_ctrl.state[0]``'s
+       scan input, the next cell of chain 1. In shift that cell would load ``bist_en`` or'ed with
+       its copy, and 182 bits of chain 1 came out wrong.
+     - high
+     - Every scan input on the register's old net moves with the register's output.
+     - scan shift simulation of release 1.3's netlist through all 8 chains (run 17)
+   * - 35
+     - ``make sim`` passed release 1.2's ``resets`` run with 44 model errors: the simulator prints
+       ``$error`` as an ERROR line and the run still ends on BENCH PASS, and the pipe to the log lost
+       the exit status.
+     - medium
+     - The simulator rule fails a run on an ERROR line and on the exit status.
+     - ``make sim TEST=resets`` on release 1.2's RTL with the bench patch fails (run 17)
+   * - 36
+     - Grid macro 1's enable gate had its nearest net of the sweep's polarity 528 um away, across
+       macros, which would take about 1 mm of Metal1 to Metal3.
+     - medium
+     - Where the right polarity is more than 100 um away, a spare inverter of the same set takes
+       the nearest net of the other polarity.
+     - the change stage's report, and sign-off timing of release 1.3 (run 17)
+   * - 37
+     - A cut of the Via1 alone at a lost pin leaves the old net's Metal2 pad over the pin, and a net
+       that gains a pin and has wires above Metal3 had no rule.
+     - medium
+     - The change stage routes the new connection around the kept pad, and stops with an error for
+       a net that gains a pin with wires above Metal3; the edits choose nets on Metal1 to Metal3.
+     - DRC and LVS of release 1.3's GDS and the frozen check of its layers (run 17)
+   * - 38
+     - The plan said the BIST paths have several nanoseconds to spare. The BIST controller reaches
+       the comparators with 0.44 ns, and ``A_BIST_EN`` has no timing arc in the SRAM Liberty, so no
+       check times the fix at those pins.
+     - medium
+     - The specification gives the reach by path class. ``A_BIST_EN`` changes only between two idle
+       edges, so its path has a whole cycle; the fix's path to the pins is read from sign-off's
+       timing.
+     - sign-off timing of release 1.3; ``A_BIST_EN`` path delay in the record of run 17
+   * - 39
+     - The copy is unknown to a combinational ATPG, so with ``bist_en`` at 0 the OR's output is
+       unknown in capture, which loses the ready logic and the read gates' enables. In scan mode a
+       core reset pulse between edges leaves the engine gate shut, and the copy holds
+       ``A_BIST_EN`` high for good.
+     - medium
+     - ``A_BIST_EN`` is ``bist_en`` or'ed with the copy and'ed with ``!scan_mode``.
+     - equivalence of release 1.3 in functional mode; the scan modes' sign-off timing with
+       ``scan_mode`` held (run 17)
+   * - 40
+     - The copy becomes a functional flip-flop outside the chains, against full scan, and the
+       faults of the 358 spare flip-flops and other spare cells are not counted.
+     - medium
+     - The specification names the copy as the block's one non-scan flip-flop and gives its and
+       the unused spares' fault counts; it is listed as open.
+     - none (documents)
+   * - 41
+     - The nearest net taken for a new pin ignored the fanout limit: two sweep nets beside the
+       grid gate and 162 of the 767 reset nets already have 8 loads.
+     - low
+     - The edits take the nearest net with at most 7 loads.
+     - sign-off of release 1.3, fanout (run 17)
+   * - 42
+     - The directed cases miss resets at the last march operation, in PAUSE_AFTER and DISABLE,
+       and in the clock's high phase, and they find the BIST states by counting edges from
+       ``s_axis_tready``.
+     - low
+     - None in this release. The review's run of 30 cases passed on the fix; the bench keeps the
+       six cases, and the gap is listed.
+     - none
+   * - 43
+     - The sets hold 3 to 8 of each type in a 300 um square, only the smallest drive, and no scan
+       flip-flop, clock gate, delay cell or antenna diode.
+     - low
+     - The specification and the integration notes state what a fix can take from the sets.
+     - none (documents)
+   * - 44
+     - The count of 168 grid points could not be reproduced: the grid has far fewer points on the
+       rows.
+     - low
+     - The specification gives the grid's offset, the 121 points on the rows and the 47 moved from
+       over the macros.
+     - ``scripts/spare_sets.py`` prints the counts
+   * - 45
+     - Under a core reset held over several edges, release 1.2's grid macros write word 0 at every
+       edge of the reset, not only in the cycle after it ends as the residual risks said.
+     - low
+     - The fix keeps the grid idle for the whole reset; the specification's residual risks are
+       corrected.
+     - the ``resets`` run's held cases (run 17)

@@ -48,6 +48,20 @@ six buffers on one trunk net slow it. The new nets and buffers are named from le
 only (a buffer and its net must not share a name either, which the first build of run 14 had and
 sign-off's netlist reader refused).
 
+At the fast corner the memories of ways 0 to 2 are only 0.19 to 0.28 ns early, under the 0.45 ns
+that the specification's derivation asks for at that corner, yet their inputs meet hold at
+sign-off. No hold cell gives them that: in the routed netlist none of the 281 input bits of any of
+the ten table memories passes a hold buffer or delay cell on its way from its register. The margin
+comes from the launch side, the S2 drive registers' clock-to-output and the buffered wires across
+the channel to the pins, which at the fast corner cover the memories' hold time less their early
+clock. The derivation's 0.45 ns came from the trial's miss with ideal clocks and the flow's extra
+0.1 ns on the memory pins, so it overstates what sign-off needs. Sign-off's timing table of run 14
+gives the smallest hold slack at those memories' inputs as +0.173 ns at the fast corner
+(``u_core.table_entry[5]`` to way 2 set B's ``A_DIN[5]``, in func and bist) and +0.520 ns at the
+slow corner; the +0.234 ns in the tables below is the flow's figure after global routing. We read
+these from the timing table and counted the cells in the netlist; no path report breaks the launch
+side down.
+
 The ready flip-flop now stands beside its output buffer at the west edge, 1.1 mm from where the
 placer had put it, with its leaf buffer beside it. After global routing, ready had 0.93 ns of
 slack in the flow against 0.79 ns in run 13: its clock arrives 0.41 ns after the pin against
