@@ -55,9 +55,10 @@ spares-layout: final-125
 	  || { tail -30 $(SPARES_LOGS)/6_spares_final.log; exit 1; }; \
 	echo "$$sum" > $(SPARES_RESULTS)/spares.inputs
 	mkdir -p $(SPARES_BUILD)/results
-	cp $(SPARES_RESULTS)/6_final.def $(SPARES_BUILD)/results/final.def
-	cp $(SPARES_RESULTS)/6_final.gds $(SPARES_BUILD)/results/final.gds
-	cp $(SPARES_RESULTS)/6_final.v $(SPARES_BUILD)/results/final.v
+	# Copied only when they differ, so that a run reading them is never cut short
+	cmp -s $(SPARES_RESULTS)/6_final.def $(SPARES_BUILD)/results/final.def || cp $(SPARES_RESULTS)/6_final.def $(SPARES_BUILD)/results/final.def
+	cmp -s $(SPARES_RESULTS)/6_final.gds $(SPARES_BUILD)/results/final.gds || cp $(SPARES_RESULTS)/6_final.gds $(SPARES_BUILD)/results/final.gds
+	cmp -s $(SPARES_RESULTS)/6_final.v $(SPARES_BUILD)/results/final.v || cp $(SPARES_RESULTS)/6_final.v $(SPARES_BUILD)/results/final.v
 
 # Release 1.3: the fix of the BIST idle cycle on the base's spare cells. laypnr makes the generated
 # edits, routes the changed nets on Metal1 to Metal3 in a scratch layout where every other net is
@@ -107,6 +108,6 @@ metal-layout: spares-layout synth-metal
 	  || { tail -30 $(METAL_LOGS)/6_metal_final.log; exit 1; }; \
 	echo "$$sum" > $(METAL_RESULTS)/metal.inputs
 	mkdir -p $(METAL_BUILD)/results
-	cp $(METAL_RESULTS)/6_final.def $(METAL_BUILD)/results/final.def
-	cp $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/results/final.gds
-	cp $(METAL_RESULTS)/6_final.v $(METAL_BUILD)/results/final.v
+	cmp -s $(METAL_RESULTS)/6_final.def $(METAL_BUILD)/results/final.def || cp $(METAL_RESULTS)/6_final.def $(METAL_BUILD)/results/final.def
+	cmp -s $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/results/final.gds || cp $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/results/final.gds
+	cmp -s $(METAL_RESULTS)/6_final.v $(METAL_BUILD)/results/final.v || cp $(METAL_RESULTS)/6_final.v $(METAL_BUILD)/results/final.v
