@@ -179,13 +179,21 @@ synth-metal: source-metal
 
 -include tools/spares.mk
 
-.PHONY: handoff-spares handoff-metal signoff-spares signoff-metal
+.PHONY: handoff-spares handoff-metal signoff-spares signoff-metal pictures-metal
 
 handoff-spares: spares-layout
 	$(G125) handoff HANDOFF=$(SPARES_BUILD)/handoff HANDOFF_LAYOUT=$(SPARES_RESULTS) HANDOFF_PIN_ANTENNAS=1
 
 handoff-metal: metal-layout
 	$(METAL) handoff HANDOFF=$(METAL_BUILD)/handoff HANDOFF_LAYOUT=$(METAL_RESULTS) HANDOFF_PIN_ANTENNAS=1
+
+# Pictures of release 1.3 for the README and the run records, committed with this rule: the routed
+# layout of the fix, and the spare cells that the base added to release 1.2
+pictures-metal:
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(METAL_BUILD)/results/final.def \
+	  ROUTED_PICTURE_OUT=runs/cfm_metal_routed.png
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(SPARES_START) --final $(SPARES_BUILD)/results/final.def \
+	  --out runs/spares_added_cells.png --pixels 700
 
 # Sign-off of the base and of release 1.3: the builds of every release that they start from, and
 # the same checks as make signoff with their configurations. The base also holds every released

@@ -35,6 +35,10 @@ step eco-function signoff run signoff/cfm_eco.toml --only lock,design,bench -j 8
 step grade-source make source-125
 step grade-function signoff run signoff/cfm125.toml --only lock,design,bench -j 8 --out build/ci/signoff-grade-function
 
+# Release 1.3: its copy with the fix and the bench patch, and the design and testbench checks on it
+step metal-source make source-metal
+step metal-function signoff run signoff/cfm125_metal.toml --only lock,design,bench -j 8 --out build/ci/signoff-metal-function
+
 # Layout through global placement and scan stitching, with its own checks
 step synthesis make synth
 step placement make place-check
