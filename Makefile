@@ -82,7 +82,7 @@ signoff:
 	fi; \
 	if [ -n "$(SIGNOFF_MASKS)" ]; then \
 	  step "masks of the fix" $(PYTHON_EXE) scripts/compare_gds_layers.py $(SIGNOFF_MASKS) \
-	    $(foreach layer,$(METAL_LAYERS),--allow $(layer)); \
+	    --allow $(METAL_LAYERS); \
 	fi; \
 	echo "== make signoff: results"; \
 	printf '%s' "$$results"; \
@@ -179,13 +179,20 @@ synth-metal: source-metal
 
 -include tools/spares.mk
 
-.PHONY: handoff-spares handoff-metal signoff-spares signoff-metal pictures-metal
+.PHONY: handoff-spares handoff-metal signoff-spares signoff-metal pictures-metal masks-selftest
 
 handoff-spares: spares-layout
 	$(G125) handoff HANDOFF=$(SPARES_BUILD)/handoff HANDOFF_LAYOUT=$(SPARES_RESULTS) HANDOFF_PIN_ANTENNAS=1
 
 handoff-metal: metal-layout
 	$(METAL) handoff HANDOFF=$(METAL_BUILD)/handoff HANDOFF_LAYOUT=$(METAL_RESULTS) HANDOFF_PIN_ANTENNAS=1
+
+# The mask comparison must fail on the base with one cell moved by a site
+masks-selftest:
+	$(PYTHON_EXE) scripts/move_one_cell.py $(SPARES_BUILD)/results/final.gds $(METAL_BUILD)/moved_one_cell.gds
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(SPARES_BUILD)/results/final.gds $(METAL_BUILD)/moved_one_cell.gds \
+	  --allow $(METAL_LAYERS) > $(METAL_BUILD)/masks_selftest.log; \
+	  status=$$?; cat $(METAL_BUILD)/masks_selftest.log; test $$status -eq 1
 
 # Pictures of release 1.3 for the README and the run records, committed with this rule: the routed
 # layout of the fix, and the spare cells that the base added to release 1.2
