@@ -103,6 +103,65 @@ after global routing in run 14). Its memories take the core clock 0.56 to 1.00 n
 The macros' power comes from the SRAM Liberty models, so both rows are estimates. The BIST run
 takes the same 5,640 cycles in both grades, 45.1 us at 125 MHz against 48.0 us at 117.5 MHz.
 
+Release 1.3
+===========
+
+Release 1.3 is the 125 MHz grade with spare cells, and with the fix of the BIST idle cycle made on
+them in metal only (specification, Release 1.3). It keeps release 1.2's function but for that fix,
+its latency, stall, outline, ports, pin shapes, pin order, supply straps and taps, and its scan
+chains. Its views come from ``make handoff-metal`` (in ``build/metal/handoff/``), and those of the
+base without the fix from ``make handoff-spares``.
+
+Spare cells
+-----------
+
+The base carries 179 spare sets of 20 cells in free row space, named ``spare_<set>_<cell>``. Each
+set has two ``sg13g2_inv_1``, one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and
+``sg13g2_buf_1``, two ``sg13g2_dfrbpq_1`` flip-flops, seven ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` cell: 358 inverters, 179 of each other gate, 358 flip-flops and 1,432 tie cells.
+Their inputs are tied low, but for the reset pin of each set's second flip-flop (``ff1``), which is
+tied high. The sets follow a 150 um grid over the rows, moved to where no released wire on Metal1
+or Metal2 passes, so half of the rows have a set within 58 um and 99% within 150 um. The column gap
+between the two macro columns and the logic right beside the macros' pins have none within 150 um
+(at most 276 um). ``build/spares/sets.txt`` lists every set with its cells' places.
+
+A later fix uses them as the release 1.3 fix did. It maps the new logic onto the nearest spares of
+each type, cuts their tie connections and wires them on the lower metal layers, and a spare
+flip-flop takes a leaf of the clock that the RTL gives it, with at most 7 loads before. A fix on the
+BIST paths or the memory inputs can take a spare 150 um away. The ways' candidate registers and the
+ready flip-flop meet setup by 0.19 ns, so a fix there needs spares within a few tens of microns.
+Each region of 300 um holds 3 to 8 of each gate type, so a change the size of release 1.1's retire
+write (82 cells, among them 8 XOR and 9 AOI22 cells in one region) needs all layers.
+
+The fix in metal
+----------------
+
+The fix changed the masks of Metal1, Via1, Metal2, Via2 and Metal3 and no other (``make
+signoff-metal`` compares the base's and release 1.3's GDS layer by layer, run 17). It used one
+spare flip-flop, one AOI21, three inverters and two NAND2 cells of sets 072, 460 and 038, changed
+the pins or the wiring of 40 nets of the base, and left every cell, the fill and every layer from
+Via3 up as the base has them. A chip that takes the base can therefore take release 1.3 with new
+masks for those five layers alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - difference from release 1.2
+   * - ``cfm.lef``
+     - The outline, the pins with their directions, uses and shapes, the supply straps and every
+       pin's antenna figures are those of release 1.2 (``scripts/compare_abstracts.py``: no pin with
+       another figure, runs 16 and 17); the file lists the supply pins in another order.
+   * - ``cfm.gds``, ``cfm.v``, ``cfm_*.spef``
+     - the spare cells and their ties, and in release 1.3 the fix's wiring; the same ports
+   * - ``cfm_*.lib``
+     - the same pins and arcs, with figures that differ from release 1.2's in the fourth significant
+       digit, since the extraction sees the new wires beside released nets
+   * - ``cfm_*.sdc``
+     - the same as release 1.2's
+
 Supplies and taps
 =================
 
@@ -234,7 +293,11 @@ same as on release 1.0's, since the change added no flip-flop. The scan shift si
 every chain of that layout's netlist with no wrong or unknown bit. The 125 MHz grade is a layout of
 its own, with the same 8 chains of 755 or 756 flip-flops and 2 lockup latches in another order, so
 its tester program takes the grade's own chain description (``doc/scan_chains_125.rst``), whose
-chains the scan shift simulation flushed in run 14.
+chains the scan shift simulation flushed in run 14. Release 1.3 and its base keep the grade's
+chains and chain description. Their spare flip-flops are not scan cells and hang on no chain, and
+the fix's held copy of ``bist_en`` is the one functional flip-flop outside the chains, which
+``scan_mode`` takes out of ``A_BIST_EN`` (specification, Release 1.3). The scan shift simulation
+flushed every chain of both layouts in runs 16 and 17.
 
 Memory BIST
 ===========

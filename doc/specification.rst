@@ -942,6 +942,205 @@ Hold is repaired after the clock tree, so the trial's hold misses are what repai
 buffer. The BIST controller's hold miss is at the memories' BIST inputs, which the early clock
 clears too.
 
+Release 1.3: spare cells and a metal-only fix
+=============================================
+
+Release 1.3 is the 125 MHz grade with spare cells, and with the first fix made on them in metal
+alone. A block that goes into a production base carries spare cells, so that a fix found after the
+base masks are made costs metal masks only. We first add the spare cells to release 1.2's routed
+layout without touching anything of it (the base), and then make the fix of the BIST idle cycle
+described below on the base's spares, changing wires and vias on Metal1 to Metal3 only. Releases
+1.0 to 1.2 stay as they are and rebuild byte for byte. The fix's sources are the grade's with the
+patches in ``metal/``, in a copy of their own.
+
+Spare cells
+-----------
+
+A spare set holds the cells that small fixes are made of, and tie cells for all of their inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_1``
+     - 1 each
+     - low
+   * - ``sg13g2_dfrbpq_1`` (``ff0``)
+     - 1
+     - low (D, CLK and RESET_B, so it is held in reset)
+   * - ``sg13g2_dfrbpq_1`` (``ff1``)
+     - 1
+     - D and CLK low, RESET_B high, so it can serve as a flip-flop without a reset, or take a reset
+       net in place of its tie
+   * - ``sg13g2_tielo``
+     - 7
+     - drives the inputs of one piece of the set, at most 6 pins
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives ``ff1``'s reset pin
+
+A set is 20 cells and 250.4 um2. It is placed as seven pieces, each a tie cell with the one or two
+cells that it ties, so that every tie net stays within a few microns. The library's fanout limit of
+8 holds for tie cells too, and a tie cell a piece keeps every tie net far under it. Both flip-flops
+have their clock pins tied low, so they draw no clock power, and they are not scan cells, so the
+chains stay as release 1.2 has them (8 chains of 755 to 756 flip-flops). The project's checks find
+the spares by their names, ``spare_<set>_<cell>``, for example ``spare_072_ff1``.
+
+The base is sized for two fixes, not for any change:
+
+* the fix of the BIST idle cycle below (one flip-flop and four gates), wherever its logic is;
+* a fix of up to about 25 gates and 4 flip-flops within a region of about 300 um.
+
+The wire decides the reach. A spare gate 150 um away adds about 300 um of wire there and back,
+about 60 fF, which a gate of the smallest drive charges in 0.3 to 0.5 ns at the slow corner (0.8 ns
+for the weakest types). The reach therefore depends on the path. In release 1.2's sign-off the
+memory inputs have 1.9 ns or more of setup slack at the slow corner and the paths from ``bist_en``
+2.8 ns, so a fix there can take a spare at that distance. The BIST controller's paths to the
+comparators have 0.44 ns, and the ways' candidate registers and the ready flip-flop 0.19 ns, so a
+fix on those paths can take only a spare within a few tens of microns, and may need all layers.
+
+A square grid of 150 um puts a set within 106 um of any point and four sets in any square of
+300 um. Our grid starts 75 um inside the die. Of its points, 121 fall on the rows and 47 more lie
+over a macro within 75 um of a row, where they move to the nearest row. We place a set near each of
+these 168 points, then add
+sets where a square of 300 um inside the core holds fewer than three sets (30 gates and
+6 flip-flops, above the 25 and 4 that the base is sized for). A set goes into free row space only
+where no released wire on Metal1 or Metal2 comes within 0.4 um of a piece and outside the macros'
+halos, because its ties are routed on those two layers alone and a released wire across a piece
+leaves them no way round. Every piece must lie within 60 um of its point, and a point whose set
+does not fit there stays empty. This gives 179 sets (3,580 cells, 44,822 um2), which raises the
+utilization from 52.7% to 53.7% of the core, within the floorplan check's 54.0%.
+
+In the densest logic the released Metal2 leaves no such space, so the spread is uneven there.
+Half of the row sites have a set within 58 um, 94% within 100 um and 99% within 150 um. The
+worst, 276 um, is in the column gap between the two macro columns. Of the 300 um squares inside the
+core, 97.8% hold three sets or more and 0.7% none, all of them in the column gap and beside the
+macros' pins. The idle-cycle fix has sets within 25 to 90 um of each part of its logic.
+
+The sets are placed by ``scripts/spare_sets.py`` on a copy of release 1.2's routed layout, and
+their tie nets are routed on Metal1 and Metal2 in a scratch layout in which every released net is
+special wiring, so that the router can't move it. Only the tie nets' wiring is taken from there
+into the base. A set whose ties the router can't route without a violation is dropped and the sets
+are placed again; no set had to be dropped in this base. The base's frozen check keeps ports, pins,
+pin order, outline, placement and clock tree of release 1.2, with 3,580 cells added and none
+removed, resized or moved. Its figure of rerouted nets counts the 1,432 new tie nets, and
+``make signoff-spares`` compares every released net's wiring with release 1.2's (none differs).
+
+A change the size of release 1.1's retire write (82 logic cells, among them 8 XOR and 9 AOI22 cells
+in one region) does not fit in the spares of one region, which hold 3 to 8 of each type. Such a
+change needs all layers. So does a fix that needs a stronger drive, a scan flip-flop, a clock gate,
+a delay cell or an antenna diode, since the sets hold none.
+
+The idle cycle around A_BIST_EN
+-------------------------------
+
+The macros' datasheet asks for both ports to be idle (``A_MEN`` and ``A_BIST_MEN`` low) at the
+clock edge on each side of a change of ``A_BIST_EN``. A change between edges E and E + 1 needs
+both E and E + 1 idle. A normal BIST keeps the rule with the idle cycles of steps 3 and 5 of the
+sequence above. A core reset does not, up to release 1.2.
+
+Take a core reset asserted 3 ns after a march read at edge E0, in element 1, and released 2 ns
+later. The core's synchronized reset falls at once and rises after E2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - release 1.2
+     - release 1.3
+   * - E0
+     - BIST read on ``A_BIST_MEN``, then ``A_BIST_EN`` falls at the reset, mid-cycle, so E0 is
+       not idle
+     - BIST read; ``A_BIST_EN`` stays high, because the held copy took 1 at E0
+   * - E1
+     - the reset cleared ``swept``, so the sweep enables both grid macros' ``A_MEN`` and ``A_WEN``
+       without a register, and they write word 0: E1 is not idle
+     - every enable low (the BIST port's registers are reset, and the grid's sweep enable waits
+       for the reset); the held copy takes 0, so ``A_BIST_EN`` falls after E1
+   * - E2
+     - the grid writes word 0 again, with ``A_BIST_EN`` steady low
+     - every enable low, on both sides of the fall
+   * - E3
+     - the grid writes word 0
+     - the grid's sweep writes word 0, its first write
+
+The table macros' enables are registers, which the reset holds low through E2, so only the grid
+breaks the rule. The same happens for a reset at any point of the march. In the ENABLE cycle,
+``A_BIST_EN`` rose at edge E and the reset clears it before E + 1: release 1.2's grid writes at
+E + 1, next to that short pulse.
+
+The fix makes ``A_BIST_EN`` the OR of ``bist_en`` and a copy of it that is one edge late
+(``bist_en_held``). The copy has no reset and runs on the BIST engine's clock, which opens during
+a reset, so ``A_BIST_EN`` falls only at an edge after the reset has cleared the BIST port's
+enables. The copy is not a scan cell, so ``scan_mode`` takes it out of the OR, and in the scan modes
+``A_BIST_EN`` is ``bist_en`` as in release 1.2. The grid's sweep enable is the sweep and'ed with the core's synchronized reset, so the
+grid stays idle while the reset lasts and for the two edges after its release at the pin. Every
+reset then leaves E1 and E2 idle. The plan first delayed the grid by a copy of ``A_BIST_EN`` one
+edge late instead, but in the ENABLE cycle that copy is still 0 and the grid wrote at E + 1 (design
+review row 33). With the reset term, a reset in the ENABLE cycle leaves both E and E + 1 idle too.
+
+At a normal BIST end, ``A_BIST_EN`` now falls one edge later than in release 1.2, after the edge
+that enters FINISH, and the edges on both sides of the fall are idle as before. The grid's sweep
+starts where it did: the sweep enable gets the reset term only, and the sweep itself starts from
+the FINISH state, so its first write is at the same edge. A BIST takes 5,640 core cycles from start
+to done, as in release 1.2 (the ``bist`` run measures it). Every other user of ``bist_en`` sees
+the held copy too, which keeps the read registers and the S4 compare registers loading one cycle
+longer after the march and changes no result.
+
+``bist_en_held`` is a spare flip-flop outside the scan chains, the block's only functional
+flip-flop that is not a scan cell, against the requirement of full scan. A metal-only fix can't add
+a scan flip-flop, because the sets hold none and a chain can't be restitched without moving its
+scan inputs. In the scan modes the copy is taken out of the OR, so no pattern sees its state and
+every other fault of the block is tested as in release 1.2. What the test loses is the copy's own
+faults (its D, CLK and Q pins), the AND-OR gate's inputs from the copy and from ``scan_mode`` and
+the ``scan_mode`` inverter, 14 stuck-at faults counted on those pins, which only the BIST and the
+functional tests cover. The two NAND2 gates of
+the grid sit on the grid macros' enable inputs, which scan observes through no flip-flop, like every
+other macro input. The other 357 spare flip-flops have their clocks tied and no output in use, so
+they stay out of the test as every spare cell does: 48 pins a set, so about 17,000 stuck-at faults
+on the unused spares, which are left out of the block's fault count.
+
+Fix in metal
+------------
+
+Synthesis of the fixed RTL gives the fix's cone as five cells: ``bist_en_held`` (a
+``sg13g2_dfrbpq_1`` with its reset pin tied high), an inverter of ``scan_mode``, an AOI21 and an
+inverter for the gated OR, and one NAND2 of the sweep and the core reset that takes the place of
+``swept`` in the grid macros' enables.
+``scripts/metal_edits.py`` maps each onto the nearest unused spare of the same type, and each input
+onto the nearest net of the base that carries the signal, with a single-pin change wherever the
+base allows:
+
+* the register ``u_bist_ctrl.bist_en`` drives the AOI21 and the copy's D input, and the output
+  inverter drives the register's old net, so every user of ``bist_en`` takes the OR. The old net's
+  scan input of the next cell in chain 1 (``u_bist_ctrl.state[0]``) moves with the register, so
+  the chain is as it was (design review row 34);
+* the copy (set 072's ``ff1``) takes a leaf of the BIST engine's clock with 6 loads, which becomes 7,
+  under the fanout limit of 8. It keeps its tie-high reset;
+* each grid macro's enable gate that took ``swept`` takes a NAND2 of the sweep and the core reset
+  instead, one spare NAND2 beside each gate, since the two grid macros are 560 um apart. Each
+  input takes the nearest net that carries the signal with at most 7 loads and wires on Metal1 to
+  Metal3 alone. Where the sweep's own polarity is more than 100 um away, a spare inverter of the
+  same set takes the nearest net of the other polarity (grid macro 1, design review row 36).
+* ``scan_mode`` has no net near the BIST controller, so the gate's inverter takes it from the net
+  at the reset synchronizers' multiplexers, about 700 um away. The new wire carries a static level
+  in every mode.
+
+``flow/metal.tcl`` makes those edits on the base's routed layout and routes only the changed nets,
+on Metal1 to Metal3, in a scratch layout in which every other net is special wiring. A changed net
+whose wires stay on Metal1 to Metal3 is routed again. A net that only lost a pin and has wires on
+Metal4 keeps them, and only the Via1 over that pin is taken out, so that no mask from Via3 up
+changes. The frozen check of release 1.3 keeps base layers, ports, pins, pin order and outline of
+the base, and allows changes on Metal1, Via1, Metal2, Via2 and Metal3 only.
+
 Verification
 ============
 
@@ -1049,7 +1248,11 @@ testbench inject a fault when ``+sram_fault=TEXT`` names part of the instance's 
 one word stuck at 1, or at 0 with
 ``+sram_fault_value=0``. Grid macro 1 stuck at 1 must give fail bit 11 alone, and grid macro 0 stuck
 at 0, which only the march's r1 reads find, fail bit 10 alone. The models also check the datasheet's
-rule that both ports are idle in the cycle on each side of a planned change of ``A_BIST_EN``. The
+rule that both ports are idle in the cycle on each side of a planned change of ``A_BIST_EN``. From
+release 1.3 the bench patch in ``metal/`` makes them check every change after a core reset too,
+with no settling window, and the resets run ends with six core resets during a BIST (in the ENABLE
+cycle, at the first march operation and half way through element 3, each held over 8 edges and
+once between two edges) and one complete BIST. That run fails on releases 1.0 to 1.2. The
 tap run also reads BYPASS and BIST_STATUS with ``scan_mode`` high, where TDO must change on the
 rising edge of ``tap_tck``.
 
@@ -1087,11 +1290,15 @@ Residual risks
 * The macro strips block Metal1 to Metal4, their channels are never capped, and the all-way read
   buses, the BIST buses and the chains all cross them. Global routing needed a soft blockage in the
   column gap beside the abutted rows and eased Metal2 to end with no overflow.
-* A core reset during the march drops ``A_BIST_EN`` in the middle of an operation, and the sweep
-  enables the functional ports in the very next cycle after the reset ends, so the datasheet's idle
-  cycle around a change of ``A_BIST_EN`` is not kept in that one case. The testbench's SRAM models
-  leave that case out of their check. The first reads after such a reset are sweep writes of 0 to
-  every word, so no stored data is relied on.
+* Up to release 1.2, a core reset during the BIST drops ``A_BIST_EN`` right after an operation (or
+  in the ENABLE cycle), and the sweep enables the grid macros at every edge while the reset lasts,
+  so the datasheet's idle cycle around a change of ``A_BIST_EN`` is not kept. The first accesses
+  after such a reset are sweep writes of 0 to every word, so no stored data is relied on. Release
+  1.3 keeps the idle cycle in every case that the resets run tries; a reset at the last march
+  operation, in PAUSE_AFTER or DISABLE, or in the clock's high phase is not in that run.
+* Release 1.3's ``bist_en_held`` is the block's only functional flip-flop outside the scan chains.
+  Its spares cover 99% of the row sites within 150 um, with holes in the column gap and at the
+  macros' pins where released Metal2 left no clean row space.
 * Four mutants of the RTL survive sign-off's draw. Three change no output: one grid address bit
   inverted on every traffic access (the grid is only ever read at the address it was written at),
   the occupancy bucket's bit 0 inverted on every read and update (a fixed permutation of the

@@ -156,8 +156,39 @@ step.
      - 0
      - 52.7%
      - `clean checkouts after 1.2 <13-clean-checkouts-1.2.rst>`_
+   * - 16
+     - GDS, sign-off (release 1.3's base: 179 spare sets on release 1.2's layout, ``make signoff-spares``)
+     - 0 (+0.186, sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0 (tie route, Metal1 and Metal2)
+     - 0
+     - 53.7%
+     - `spare cells <14-spare-base.rst>`_
+   * - 17
+     - GDS, sign-off (release 1.3: the idle-cycle fix in metal on the base, ``make signoff-metal``)
+     - 0 (+0.186, sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0 (change route, Metal1 to Metal3)
+     - 0
+     - 53.7%
+     - `metal-only fix <15-metal-fix.rst>`_
+   * - 18
+     - GDS of releases 1.2, 1.3's base and 1.3 from a clean checkout (``make metal-layout``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 53.7%
+     - `clean checkout of 1.3 <16-clean-checkout-1.3.rst>`_
 
-The README's figures of release 1.2, the 125 MHz grade, come from run 14: ``signoff run
+The README's figures of release 1.3 come from run 17, ``make signoff-metal``, and those of its
+base from run 16, ``signoff run signoff/cfm125_spares.toml`` with the record option and ``make
+signoff-spares`` on the same layout; the rows of ``cfm125_spares`` and ``cfm125_metal`` in
+``signoff.csv`` were written with the record option in those runs. The README's figures of release
+1.2, the 125 MHz grade, come from run 14: ``signoff run
 signoff/cfm125.toml`` with the record option, which wrote the rows of ``cfm125`` in ``signoff.csv``,
 and ``make signoff-125`` on the same layout, which compared them. The figures of release 1.1 come
 from run 10, the sign-off of the change on the routed

@@ -35,6 +35,42 @@ cfm125,setup_slack_ns,0.185961
 cfm125,synth_cells,21961
 cfm125,timed_endpoints,69176
 cfm125,wire_length_um,2.50527e+06
+cfm125_metal,bench_bist_cycles,5640
+cfm125_metal,bench_bist_end_ns,50222
+cfm125_metal,bench_bist_start_ns,5102
+cfm125_metal,bench_latency_cycles,7
+cfm125_metal,bench_signatures_per_kcycle,998
+cfm125_metal,cell_area_um2,704227
+cfm125_metal,core_area_um2,4.40234e+06
+cfm125_metal,die_area_um2,4.49579e+06
+cfm125_metal,excepted_endpoints,1772
+cfm125_metal,exceptions,23
+cfm125_metal,hold_slack_ns,0.051802
+cfm125_metal,max_delays_ns,68
+cfm125_metal,period_ns,8
+cfm125_metal,power_mw,95.4215
+cfm125_metal,setup_slack_ns,0.185854
+cfm125_metal,synth_cells,21725
+cfm125_metal,timed_endpoints,69180
+cfm125_metal,wire_length_um,2.51747e+06
+cfm125_spares,bench_bist_cycles,5640
+cfm125_spares,bench_bist_end_ns,50222
+cfm125_spares,bench_bist_start_ns,5102
+cfm125_spares,bench_latency_cycles,7
+cfm125_spares,bench_signatures_per_kcycle,998
+cfm125_spares,cell_area_um2,704227
+cfm125_spares,core_area_um2,4.40234e+06
+cfm125_spares,die_area_um2,4.49579e+06
+cfm125_spares,excepted_endpoints,1772
+cfm125_spares,exceptions,23
+cfm125_spares,hold_slack_ns,0.051806
+cfm125_spares,max_delays_ns,68
+cfm125_spares,period_ns,8
+cfm125_spares,power_mw,95.4112
+cfm125_spares,setup_slack_ns,0.185939
+cfm125_spares,synth_cells,21961
+cfm125_spares,timed_endpoints,69176
+cfm125_spares,wire_length_um,2.51601e+06
 cfm_eco,bench_bist_cycles,5640
 cfm_eco,bench_bist_end_ns,53424
 cfm_eco,bench_bist_start_ns,5427

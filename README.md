@@ -6,103 +6,95 @@ signature with its position per core cycle, hashes it to one of 512 buckets, wri
 frame's table set and probes last frame's set for the one entry with the same signature near the
 position that last frame's motion predicts. A temporal filter checks each vector against a coarse
 grid of last frame's vectors before it leaves for the vision DSP. The block is built in IHP SG13G2
-at 117.5 MHz (releases 1.0 and 1.1) and at 125 MHz (release 1.2) with 12 single-port SRAM macros (five ways, two table sets, two grid macros), an APB
+at 117.5 MHz (releases 1.0 and 1.1) and at 125 MHz (releases 1.2 and 1.3) with 12 single-port SRAM macros (five ways, two table sets, two grid macros), an APB
 register file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149.1 TAP.
 
-<img src="runs/cfm125_routed.png" width="480" alt="Routed layout of release 1.2, the 125 MHz grade: the outline, memories and pins of release 1.1, with the intake logic at the west edge and the output FIFO at the east">
+<img src="runs/cfm_metal_routed.png" width="480" alt="Routed layout of release 1.3: release 1.2's layout with the spare cells and the fix's wiring">
+<img src="runs/spares_added_cells.png" width="480" alt="The 179 spare sets that release 1.3's base added to release 1.2's layout, in red, around the twelve memories">
 
 ## Targets and results
 
-Release 1.2 is commit f341aa4, tagged `v1.2`. It is a 125 MHz speed grade of release 1.1 for a
-camera with a higher frame rate: the same function, latency of 7 cycles and stall, with
-`core_clk` at 8.0 ns, on release 1.1's outline, pins, pin order and supply taps, so that the chip
-can place either grade in the same slot. It is built from its own copy (release 1.0's sources,
-release 1.1's patches in `eco/` and the grade's own in `cfm125/`), in its own build folder, and
-has no RTL change of its own. The memories take the clock 0.56 to 1.00 ns early, which gives
-their inputs the hold that the memories' large hold times ask for, and the `s_axis_tready`
-flip-flop stands at its port. Its figures come from run 14, `signoff run signoff/cfm125.toml` on
-the grade's layout, whose verdict is **SIGNOFF PASS**, and `make signoff-125`, which rebuilt the
-grade and ran the sign-off command again with the project's own checks. Release 1.1 (commit
-eafaa7a, tag `v1.1`, run 10) and release 1.0 (commit d3cdd29, tag `v1.0`, run 9) are beside it,
-and `make eco-signoff` and `make signoff` still rebuild and sign them off (run 15, on a clean
-checkout of f341aa4). Later commits change only records and documents. The runs and their records
-are in [runs/](runs/README.rst).
+Release 1.3 is commit 05f2ba9, tagged `v1.3`; later commits change only records and documents. It is the 125 MHz grade (release 1.2) with spare
+cells, and with the first fix made on them in metal only: a core reset during the memory BIST no
+longer breaks the SRAM datasheet's idle cycle around a change of `A_BIST_EN`, a miss that releases
+1.0 to 1.2 carry. The base is release 1.2's routed layout with 179 spare sets of 20 cells added in
+free row space and nothing of release 1.2 moved, resized, removed or rerouted; the fix holds
+`A_BIST_EN` one edge after the BIST controller drops it and keeps the grid macros' sweep off
+during a core reset, on seven spare cells, changing the masks of Metal1, Via1, Metal2, Via2 and
+Metal3 only. Function, latency, stall, outline, ports, pins, pin order and taps are release
+1.2's. The base's figures come from run 16, `signoff run signoff/cfm125_spares.toml` (**SIGNOFF
+PASS**), and release 1.3's from run 17, `signoff run signoff/cfm125_metal.toml` in `make
+signoff-metal` (**SIGNOFF PASS**), which also ran the project's own checks. Releases 1.2 (commit
+f341aa4, tag `v1.2`, run 14), 1.1 (eafaa7a, `v1.1`, run 10) and 1.0 (d3cdd29, `v1.0`, run 9) are
+unchanged. The runs and their records are in [runs/](runs/README.rst).
 
-| target | specification of the grade | release 1.2 (run 14) | release 1.1 (run 10) |
+| target | specification | release 1.3 (run 17) | release 1.2 (run 14) |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 3% (0.24 ns) | met in func and bist, worst setup slack +0.186 ns | 117.5 MHz (8.51 ns): +0.253 ns |
-| hold, every corner | met with 50 ps uncertainty, also at the fast corner | met, worst hold slack +0.052 ns | +0.050 ns |
-| APB and TCK clocks | 50 MHz and 25 MHz, asynchronous to core | met | met |
-| modes | func and bist at 125 MHz, shift and capture at 25 MHz, all closed | all four met at slow, typical and fast (84 of 84 slack items) | the same at 117.5 MHz |
-| feature input, west (`s_axis_*`) | 5.53 ns outside from the clock pin, 2.47 ns inside with insertion | met; the ready flip-flop stands at its port on a leaf of its own | 65% budgets, met |
-| vector output, east (`m_axis_*`) | 3.83 ns outside each way | met | 45% each way, met |
-| APB, scan and TAP pins, south | 50% of their clock | met | met |
-| outline, ports, pins, pin order, taps | those of release 1.1 | the same: frozen check against release 1.1's routed DEF (4 of 4) and the abstracts compared | (reference) |
-| utilization | what the layout needs on that outline, reported | 52.7% as routed | 52.7% |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supply pins on TopMetal1 | the same |
-| static IR drop | 1.6% per rail at BIST power at 125 MHz (2% at 1.25 times), five taps per rail | 0.82% VDD, 0.84% VSS (SRAM power from its Liberty, an estimate) | 0.66%, 0.83% |
-| power at the BIST workload | reported | 95.4 mW, 81.0 mW of it in the macros | 89.5 mW, 76.2 mW |
-| scan chains | 8 chains within 2%, ordered by placement, lockup latches between clocks | 755 to 756 flip-flops, 2 lockup latches, every chain shifts in our simulation | 755 to 756, in another order |
-| latency and stall | those of release 1.1 cycle for cycle (at most 8 cycles) | 7, every testbench run of release 1.1 passes | 7 |
-| sustained rate | at least 995 signatures per 1,000 cycles | 998 | 998 |
-| BIST | within 50,000 cycles at 125 MHz, passes on the final netlist | 5,640 cycles, every macro passes on the final netlist at 8.0 ns | 5,640 cycles at 8.51 ns |
-| size | about 33,000 cells planned (ceiling 66,000) | 30,783 cells as routed, 12 macros | 31,760 as routed |
+| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 3% (0.24 ns) | met in func and bist, worst setup slack +0.186 ns | +0.186 ns |
+| hold, every corner | met with 50 ps uncertainty, also at the fast corner | met, worst hold slack +0.052 ns | +0.052 ns |
+| modes | func and bist at 125 MHz, shift and capture at 25 MHz, all closed | all four met at slow, typical and fast (84 of 84 slack items) | the same |
+| port budgets | west 5.53 ns and east 3.83 ns outside, south 50% of their clock | met | met |
+| outline, ports, pins, pin order, taps | those of release 1.1 and 1.2 | the same; frozen check against the base (base layers, ports, pins, pin order, outline, and every layer from Via3 up) | frozen against release 1.1 |
+| idle cycle around `A_BIST_EN` | both ports idle at the edge on each side of every change | kept in every reset case of the `resets` run, on the RTL and both netlists | broken by a core reset during the BIST (44 model errors in the same run) |
+| spare cells | sized for the idle-cycle fix anywhere and about 25 gates and 4 flip-flops within about 300 um, within 54.0% utilization | 179 sets (3,580 cells), 99.0% of row sites within 150 um of a set, 53.7% utilization | none, 52.7% |
+| masks changed by the fix | metal only | Metal1, Via1, Metal2, Via2, Metal3 (layer-by-layer comparison of the GDS) | (release) |
+| static IR drop | 1.6% per rail at BIST power (2% at 1.25 times), five taps per rail | 0.82% VDD, 0.84% VSS (SRAM power from its Liberty, an estimate) | 0.82% VDD, 0.84% VSS |
+| power at the BIST workload | reported | 95.4 mW, 81.0 mW of it in the macros | 95.4 mW, 81.0 mW |
+| scan chains | 8 chains within 2%, full scan | 755 to 756 flip-flops, every chain shifts in our simulation; the fix's held copy of `bist_en` is the one functional flip-flop outside them (see Status) | 755 to 756 |
+| latency, stall, rate | 7 cycles, at most 6 stall cycles, at least 995 per 1,000 cycles | 7, 998 | 7, 998 |
+| BIST | within 50,000 cycles, passes on the final netlist | 5,640 cycles, every macro passes on the final netlist at 8.0 ns | 5,640 |
+| size | about 33,000 cells planned (ceiling 66,000) | 34,363 cells placed, 3,580 of them spares | 30,783 |
 | DRC and LVS | clean, no waiver | clean (main rules and wells); extra rule sets and density: see Status | clean |
 
-Release 1.1 added the retire write, which clears one bucket of the table set that becomes current
-at every frame start, so that no entry older than the previous frame can ever match (release 1.0
-took an entry left for 2 x (2^18 - 1) frames as one of last frame's). It was made as a functional
-change on the routed database of release 1.0: the patches in `eco/` apply to a copy of the
-sources, and a scripted stage places the changed cones in free space without moving any released
-cell and routes again only what changed (117 cells added, 87 removed, none moved, 395 nets
-rerouted).
+Release 1.2 is the 125 MHz grade of release 1.1, on its outline, pins, pin order and supply taps,
+with the memories clocked 0.56 to 1.00 ns early and no RTL change. Release 1.1 added the retire
+write, made as a functional change on the routed database of release 1.0 (117 cells added, 87
+removed, none moved, 395 nets rerouted).
 
 ## Status
 
-Closed for release 1.2, the 125 MHz grade, on the layout of run 14: function (all 12 testbench runs
-of release 1.1, the alias case in the frames run among them, on the grade's RTL, on its synthesized
-and on its final netlist from four starts each, coverage and mutants), equivalence of the final
-netlist with the synthesized one and of both with the RTL, the frozen check against the routed
-database of release 1.1 (ports, pins, pin order and outline), crossings and structure, setup and
-hold in the four modes at the slow, typical and fast corners with extracted parasitics and 5% OCV
-at 8.0 ns, the port budgets in ns on `s_axis_*` and `m_axis_*`, clock skew at the port registers,
-slew, capacitance and fanout, placement, grid, antennas, routing, power and static IR drop at the
-five locked taps per rail, the locked goals, DRC with the kit's main rules and wells, and LVS. The
-sign-off command's verdict, `signoff run signoff/cfm125.toml`, is **SIGNOFF PASS**: 30 checks passed,
-among them lock (with the locked testbench) and frozen; rebuilt, levels and faults do not apply, and
-the record check wrote the grade's figures to `runs/signoff.csv` in run 14 and compared them in the
-same run's `make signoff-125`. The project's own checks passed on the grade's layout too: the scan
-shift simulation through all 8 chains, the reset simulation, their self-tests, the floorplan check,
-the supply taps and ports of the views, the abstract against release 1.1's (outline, pins and
-shapes the same), the hand-off parasitics against sign-off's extraction, and the timing of the
-written constraints on the hand-off views (all 24 worst slacks within 1 ps of sign-off's, once
-the hand-off parasitics were extracted as sign-off extracts them; see the record of run 14). BIST passed on the
-final netlist at 125 MHz in sign-off's gate-level runs (5,640 cycles). The design review of the
-grade is in the [design review](doc/design_review.rst), rows 20 to 27.
-
-Releases 1.0 and 1.1 still build and sign off from a clean checkout after the grade (run 15):
-`make signoff` rebuilt release 1.0's routed DEF byte for byte (run 9's checksum) and `make
-eco-signoff` rebuilt release 1.1's change to the DEF that the grade's frozen check starts from, each
-with **SIGNOFF PASS** (30 and 31 checks, lock and record among them) and every step passing. With
-the hand-off parasitics now extracted as sign-off extracts them, their hand-off timing came within
-3 ps of sign-off.
+Closed for release 1.3 on the layouts of runs 16 and 17. The base: `signoff run
+signoff/cfm125_spares.toml` gave **SIGNOFF PASS** (30 checks, the record option writing its
+figures), with the frozen check against release 1.2's routed DEF keeping ports, pins, pin order,
+outline, placement and clock tree (3,580 cells added, none removed, resized or moved), and the
+project's own check that every one of release 1.2's 31,609 nets keeps its pins and wiring. Release
+1.3: `make signoff-metal` gave **SIGNOFF PASS** (31 checks, the record check among them), with the frozen check against the
+base keeping base layers, ports, pins, pin order, outline and every layer from Via3 up (40 nets
+changed, no cell added, moved, resized or removed), equivalence with the resynthesized fixed RTL
+and with the RTL, setup and hold in the four modes at three corners, every testbench run of
+release 1.1 with the directed reset cases on the RTL and on both netlists, and BIST on the final
+netlist at 125 MHz. The project's own checks passed on both layouts: the scan shift simulation
+through all 8 chains, the reset simulation, their self-tests, the floorplan check with the spare
+types, spread and utilization, the supply taps and ports of the views, the abstract against
+release 1.1's, the hand-off parasitics and the timing of the hand-off views, and for release 1.3
+the layer-by-layer comparison of its GDS with the base's, which lists only the five allowed masks
+(and fails on a GDS with one moved cell). The design review of release 1.3 is in rows 28 to 45 of
+the [design review](doc/design_review.rst).
 
 Open:
 
+- Releases 1.0, 1.1 and 1.2 carry the idle-cycle miss around `A_BIST_EN` on a core reset during
+  the BIST; release 1.3 closes it for every case that the `resets` run tries. Its reset cases leave
+  out the last march operation, PAUSE_AFTER, DISABLE and a reset in the clock's high phase.
+- Release 1.3's held copy of `bist_en` is a spare flip-flop outside the scan chains, against full
+  scan; `scan_mode` takes it out of `A_BIST_EN`, so the test loses only its own 14 stuck-at faults.
+  The unused spares' faults (about 17,000) are not counted.
+- The spares leave holes where released Metal2 left no clean row space: 1% of the row sites, in
+  the column gap between the macro columns and at the macros' pins, have no set within 150 um
+  (worst 276 um).
+- The sign-off command's figure of rerouted nets counts new nets, so the base's goal is its 1,432
+  new tie nets, and the project's own comparison of every released net stands for "none
+  rerouted" (a `tool:` row in `signoff/pending`).
 - The kit's extra DRC rule sets are left out of every sign-off configuration, as the command does
-  for a release of over 10,000 cells, because they take hours on this die. On the release 1.0 GDS
-  sets 0, 1, 2, 3 and 5 gave no marker and set 4 had not finished after 226 minutes. On the release
-  1.1 GDS the kit's maximal deck, all sets in one process, had not finished after 301 minutes and was
-  stopped. They were not run on the grade's GDS. No set counts as run on either release after 1.0.
-- The kit's density rules were not run. The block has no metal fill, and the chip fills after
-  placing it.
-- Four mutants survive sign-off's draw within its bars, the same four in all three releases. Three
-  change no output, and one keeps ready low one cycle longer behind a held frame-start beat, within
-  the specified stall. A core reset that cuts a BIST short does not keep the memories' idle cycle
-  around `A_BIST_EN`. Both are residual risks in the specification.
+  for a release of over 10,000 cells; they did not finish in 226 and 301 minutes on releases 1.0
+  and 1.1 and were not run on the later GDS. The density rules were not run: the block has no
+  metal fill.
+- Four mutants survive sign-off's draw within its bars, the same four in every release.
 - The power, IR drop and the timing at the memory pins rest on the SRAM Liberty models.
-- Margins are thin: the grade meets setup by +0.186 ns (0.24 ns of uncertainty already in the
-  constraints) and hold by +0.052 ns; release 1.1 meets hold by +0.050 ns.
+- Margins are thin: setup +0.186 ns and hold +0.052 ns in releases 1.2 and 1.3.
+- `make signoff`, `make eco-signoff` and `make signoff-125` were not run again in this release;
+  nothing that their builds read changed, and release 1.2's routed DEF rebuilt byte for byte in
+  run 18 (see its record).
 
 Each of these stands in `signoff/pending` with its figure, as a row of the project's own that no
 sign-off check reads.
@@ -120,7 +112,10 @@ specification's sections Retiring old entries and Release 1.1 change, and its ru
 [runs/09-retire-change.rst](runs/09-retire-change.rst). The 125 MHz grade is in the
 specification's section 125 MHz grade, its trial and plan in
 [runs/11-grade-trial-and-plan.rst](runs/11-grade-trial-and-plan.rst) and its sign-off in
-[runs/12-grade-signoff.rst](runs/12-grade-signoff.rst). The tools that run each step,
+[runs/12-grade-signoff.rst](runs/12-grade-signoff.rst). Release 1.3 is in the specification's
+section Release 1.3, its base in [runs/14-spare-base.rst](runs/14-spare-base.rst), the fix in
+[runs/15-metal-fix.rst](runs/15-metal-fix.rst) and the clean rebuild in
+[runs/16-clean-checkout-1.3.rst](runs/16-clean-checkout-1.3.rst). The tools that run each step,
 and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Building and checking
@@ -132,7 +127,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on the RTL, synthesis, the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and sign-off's lock, design and bench checks of release 1.1 and of the 125 MHz grade (8.0 ns) on their copies |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on the RTL, synthesis, the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and sign-off's lock, design and bench checks of release 1.1, of the 125 MHz grade (8.0 ns) and of release 1.3 on their copies |
 | `make sim-all` | every testbench run in the simulator |
 | `make cases` | the reference model's bench cases in `tests/cases/` again |
 | `make synth`, `make final` | synthesis, and the layout to GDS (8 threads, fixed) |
@@ -149,6 +144,13 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make paths-125 PATHS_STAGE=stage` | the worst setup and hold path of each path class of one of the grade's stages |
 | `make signoff-125` | the grade: the builds of release 1.0 and 1.1 that its frozen check and abstract comparison start from, its own build and views, `signoff/cfm125.toml` and the same checks as `make signoff`, with its abstract compared with release 1.1's |
 | `make scan-chains-125`, `make pictures-125` | the grade's chain description and README picture, which are committed |
+| `make spares-layout` | release 1.3's base: the spare sets placed on a copy of the grade's routed layout, their tie nets routed on Metal1 and Metal2, the final report and GDS in `build/spares/` |
+| `make source-metal`, `make synth-metal` | release 1.3: the grade's sources with the patches of `metal/` in a copy in `build/metal/source`, and its synthesis |
+| `make metal-layout` | the fix on a copy of the base's routed layout, only the changed nets routed on Metal1 to Metal3, its final report and GDS in `build/metal/` |
+| `make handoff-spares`, `make handoff-metal` | the views of the base and of release 1.3 in `build/spares/handoff/` and `build/metal/handoff/` |
+| `make signoff-spares` | the base: the builds it starts from, its views, `signoff/cfm125_spares.toml`, the same checks as `make signoff`, and every released net held to release 1.2's |
+| `make signoff-metal` | release 1.3: the same, with `signoff/cfm125_metal.toml`, and the masks that its GDS changes against the base's held to Metal1, Via1, Metal2, Via2 and Metal3 |
+| `make masks-selftest`, `make pictures-metal` | the mask comparison on the base with one cell moved (it must fail), and the README's pictures of release 1.3, which are committed |
 
 `build/` holds every result and is never committed; it can be a link to a cache folder. Each
 synthesis and layout stage is redone when the content of its inputs changes. `runs/` keeps the
