@@ -41,5 +41,7 @@ checks on them (runs 16 and 17 did, on the same DEFs). ``make signoff``, ``make 
 ``make signoff-125`` were not run again for this release. Their builds read no file that release
 1.3 changed: the changes are new files, the Makefile's new targets, ``tools/sim.mk`` (testbench
 runs only), the floorplan check (which adds a line about spare cells) and documents. Release 1.2's
-DEF above shows the grade's build unchanged; releases 1.0 and 1.1 were last rebuilt and signed off
-from a clean checkout in run 15.
+DEF above shows the grade's build unchanged. In the working build, ``make signoff-spares`` and
+``make signoff-metal`` (runs 16 and 17) rebuilt releases 1.0 and 1.1 as their first steps, and
+their final DEFs kept the checksums of runs 9 and 15 (MD5 395f9cc1... and 8acaca6e...); releases
+1.0 and 1.1 were last signed off from a clean checkout in run 15.
