@@ -19,11 +19,11 @@ write, and the faults in rows 20 to 25. Rows 26 and 27 are the grade's own desig
 need a run. Rows 28 to 32 come from the review of the plan for release 1.3's spare cells and
 metal-only fix, which worked a core reset mid-march, the spare flip-flop's clock, the spare budget,
 the tie route and the SRAM models' check. Row 33 was found by the directed reset run on the first
-RTL of the fix. Rows 34 to 44 come from a second review of release 1.3, in which a reviewer who had
-no part in the plan read the requirements and the specification's section on release 1.3, worked a
-core reset in every BIST state at three timings through release 1.2 and the fix (30 cases, all
-keeping the rule on the fix and 15 breaking it on release 1.2), applied the planned edit to the
-netlist and ran the scan shift simulation on it. Row 45 was found while the bench patch was
+RTL of the fix. Rows 34 to 44 come from a second review of release 1.3, made apart from the plan
+with only the requirements and the specification's section on release 1.3. It worked a core reset
+in every BIST state at three timings through release 1.2 and the fix (30 cases, all keeping the
+rule on the fix and 15 breaking it on release 1.2), applied the planned edit to the netlist and ran
+the scan shift simulation on it. Row 45 was found while the bench patch was
 written. The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
