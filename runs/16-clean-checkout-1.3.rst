@@ -33,15 +33,30 @@ Release 1.2's DEF is the one that run 14 signed off and that the base's frozen c
 so nothing that its build reads changed. The GDS files differ between builds only in their time
 stamps.
 
+Releases 1.0 to 1.2 from the same clean clone
+=============================================
+
+The same clone, updated to commit 692bbbb, then ran ``make signoff-125``, which builds release 1.0
+and release 1.1 (the layouts that the grade's frozen check and abstract comparison start from) and
+signs off the grade. Every build matched its recorded DEF byte for byte (release 1.0
+395f9cc1378cf9e45171287583db0d99 as in run 9, release 1.1 8acaca6ecd6594684a7bf448e7e9d75b as in
+run 15, the grade 8d11c4341f5002164e01eeb48a6e2223 as in run 14), and every step passed:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cfm125: 30 passed; not applicable: lock, rebuilt, levels, faults
+   checked 6123 bits: 0 wrong, 0 unknown
+   make signoff: every step passed
+
+The lock check reads the locked files beside the project's own folder, which a clone elsewhere
+does not have, so it had nothing to judge there; it passed in runs 16 and 17 in the project's
+folder.
+
 What went unchecked
 ===================
 
-This run built the layouts and compared their DEFs; it ran neither sign-off nor the project's own
-checks on them (runs 16 and 17 did, on the same DEFs). ``make signoff``, ``make eco-signoff`` and
-``make signoff-125`` were not run again for this release. Their builds read no file that release
-1.3 changed: the changes are new files, the Makefile's new targets, ``tools/sim.mk`` (testbench
-runs only), the floorplan check (which adds a line about spare cells) and documents. Release 1.2's
-DEF above shows the grade's build unchanged. In the working build, ``make signoff-spares`` and
-``make signoff-metal`` (runs 16 and 17) rebuilt releases 1.0 and 1.1 as their first steps, and
-their final DEFs kept the checksums of runs 9 and 15 (MD5 395f9cc1... and 8acaca6e...); releases
-1.0 and 1.1 were last signed off from a clean checkout in run 15.
+Neither the metal-layout run nor ``make signoff-125`` re-ran sign-off on the base or release 1.3
+(runs 16 and 17 did, on the same DEFs). ``make signoff`` and ``make eco-signoff`` were not run end
+to end again: their builds gave run 9's and run 15's DEFs above, and their sign-off configurations
+and recorded figures did not change; they were last signed off from a clean checkout in run 15.

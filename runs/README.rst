@@ -175,12 +175,12 @@ step.
      - 53.7%
      - `metal-only fix <15-metal-fix.rst>`_
    * - 18
-     - GDS of releases 1.2, 1.3's base and 1.3 from a clean checkout (``make metal-layout``)
-     - not timed
-     - not timed
-     - not timed
+     - GDS of every release and the base from a clean checkout (``make metal-layout``), and ``make signoff-125``
+     - 0 (+0.186, sign-off of the grade)
      - 0
-     - not run
+     - +0.052 (sign-off of the grade)
+     - 0
+     - 0 (the grade)
      - 53.7%
      - `clean checkout of 1.3 <16-clean-checkout-1.3.rst>`_
 

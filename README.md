@@ -92,9 +92,9 @@ Open:
 - Four mutants survive sign-off's draw within its bars, the same four in every release.
 - The power, IR drop and the timing at the memory pins rest on the SRAM Liberty models.
 - Margins are thin: setup +0.186 ns and hold +0.052 ns in releases 1.2 and 1.3.
-- `make signoff`, `make eco-signoff` and `make signoff-125` were not run again in this release;
-  nothing that their builds read changed, and release 1.2's routed DEF rebuilt byte for byte in
-  run 18 (see its record).
+- `make signoff` and `make eco-signoff` were not run end to end again in this release. A clean
+  checkout of 692bbbb rebuilt the DEFs of releases 1.0, 1.1 and 1.2, the base and release 1.3
+  byte for byte, and `make signoff-125` passed every step on it with SIGNOFF PASS (run 18).
 
 Each of these stands in `signoff/pending` with its figure, as a row of the project's own that no
 sign-off check reads.
