@@ -26,13 +26,13 @@ of the core, over 54.0%). With 0.4 um, pieces within 60 um of their point, and a
 where its set does not fit, 183 sets covered the rows and the tie route was clean in its first
 round, in 5 s. Sign-off's placement check then failed: 508 spare cells stood in the macros' halos,
 which are placement blockages and not cells. The placement now counts the blockages as occupied,
-which gave the base of this run.
+which gave the base of this run. Its tie route also ended with no violation (the layout tool's line
+is in ``tools/logs/``), and the project's scripts printed:
 
 .. code-block:: text
 
    spare_sets: 168 grid points and 366 added, 179 sets, 12837 fill cells replaced
-   [INFO DRT-0199]   Number of violations = 0.
-   splice_nets: wiring of 1432 nets taken from /work/main/build/spares/tie_routed.def
+   splice_nets: wiring of 1432 nets taken from build/spares/tie_routed.def
    compare_nets: 31609 nets of the start layout, 0 changed, 0 missing; 1432 nets added
 
 Of the 168 grid points, 121 lie on the rows and 47 over the macros within 75 um of a row. The
@@ -40,6 +40,12 @@ Of the 168 grid points, 121 lie on the rows and 47 over the macros within 75 um 
 within 60 um, so they stayed empty. No set had to be dropped for its ties. The base rebuilt to the
 same DEF (MD5 46df4570...) when ``make spares-layout`` ran again after a change to the splice
 script. The GDS differs byte for byte between builds only in its time stamp.
+
+Run 16's picture marks the 179 sets in red over release 1.2's cells (grey) and the twelve memories
+(blue):
+
+.. image:: spares_added_cells.png
+   :width: 600
 
 .. list-table::
    :header-rows: 1

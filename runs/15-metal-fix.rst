@@ -21,15 +21,10 @@ last step of ``resets``.
 
 On release 1.2's RTL the ``resets`` run fails, and it stays a listed miss of releases 1.0 to 1.2.
 ``make sim TEST=resets`` on a copy of the grade with the bench patch, at the bench's default
-8.51 ns, gave 44 model errors (3 on each table macro and 7 on each grid macro) while the bench
-still ended on BENCH PASS, and the make rule failed on them:
-
-.. code-block:: text
-
-   ERROR: tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv:140: cfm_tb.dut.u_core.u_grid.u_grid_sram0.u_macro: A_BIST_EN changed to 0 with the macro enabled beside the change
-   ERROR: tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv:140: cfm_tb.dut.u_core.u_grid.u_grid_sram1.u_macro: A_BIST_EN changed to 0 with the macro enabled beside the change
-   ERROR: tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv:140: cfm_tb.dut.u_core.g_way[0].u_way.u_sram_a.u_macro: A_BIST_EN changed to 0 with the macro enabled beside the change
-   make: *** [tools/sim.mk:29: sim] Error 1
+8.51 ns, gave 44 model errors, 3 on each table macro and 7 on each grid macro. The first errors in
+the log, on both grid macros and on way 0 of table set A, reported that ``A_BIST_EN`` fell to 0 while
+the macro was enabled at an edge beside the change. The bench still ended on BENCH PASS, and the
+make rule failed the run on the errors. The simulator's lines are in ``tools/logs/``.
 
 Sign-off's bench check, run on a scratch copy with release 1.2's RTL and the patched bench at
 8.0 ns, failed the same run at its first error, which is the run's older case of a reset during a
@@ -73,13 +68,13 @@ inverter takes it from ``net12678`` about 700 um away, a static level in every m
 moves with the register's output, so chain 1 is unchanged (design review row 34).
 
 ``flow/metal.tcl`` made the edits and routed only the changed nets, in a scratch layout in which
-every other net is special wiring:
+every other net is special wiring. The route ended with no violation (the layout tool's line is in
+``tools/logs/``), and the stage printed:
 
 .. code-block:: text
 
    metal: 39 nets to route, 1 nets cut
-   [INFO DRT-0199]   Number of violations = 0.
-   splice_nets: wiring of 39 nets taken from /work/main/build/metal/routed.def
+   splice_nets: wiring of 39 nets taken from build/metal/routed.def
 
 The 39 nets are the 10 new ones, the nets that gained or lost a pin with wires on Metal1 to Metal3
 only (among them the engine clock's leaf, the sweep's and the reset's nets that feed the spares, and

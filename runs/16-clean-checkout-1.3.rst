@@ -10,9 +10,9 @@ about 18 minutes on 8 threads, while two sign-off runs shared the machine.
 .. code-block:: text
 
    spare_sets: 168 grid points and 366 added, 179 sets, 12837 fill cells replaced
-   splice_nets: wiring of 1432 nets taken from .../build/spares/tie_routed.def
+   splice_nets: wiring of 1432 nets taken from build/spares/tie_routed.def
    metal: 39 nets to route, 1 nets cut
-   splice_nets: wiring of 39 nets taken from .../build/metal/routed.def
+   splice_nets: wiring of 39 nets taken from build/metal/routed.def
 
 All three routed DEFs came out byte for byte as in the working build:
 

@@ -187,8 +187,8 @@ step.
 The README's figures of release 1.3 come from run 17, ``make signoff-metal``, and those of its
 base from run 16, ``signoff run signoff/cfm125_spares.toml`` with the record option and ``make
 signoff-spares`` on the same layout; the rows of ``cfm125_spares`` and ``cfm125_metal`` in
-``signoff.csv`` were written with the record option in those runs. The README's figures of release
-1.2, the 125 MHz grade, come from run 14: ``signoff run
+``signoff.csv`` were written with the record option in those runs. The figures of release 1.2, the
+125 MHz grade, in the document Releases come from run 14: ``signoff run
 signoff/cfm125.toml`` with the record option, which wrote the rows of ``cfm125`` in ``signoff.csv``,
 and ``make signoff-125`` on the same layout, which compared them. The figures of release 1.1 come
 from run 10, the sign-off of the change on the routed

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -81,7 +82,8 @@ def main():
         body = body.replace(statement, cut_vias(statement, net_boxes), 1)
     spliced = layout[:nets.start(2)] + body + layout[nets.end(2):]
     open(args.out, "w").write(spliced)
-    print(f"splice_nets: wiring of {len(wanted)} nets taken from {args.routed}")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    print(f"splice_nets: wiring of {len(wanted)} nets taken from {os.path.relpath(args.routed, root)}")
 
 
 if __name__ == "__main__":

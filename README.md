@@ -1,55 +1,52 @@
 # Census flow matcher
 
+<img src="runs/cfm_metal_routed.png" width="380" alt="Routed layout of release 1.3 (run 17): release 1.2's layout with the spare cells and the fix's wiring">
+
 The census flow matcher (`cfm`) is the block of an automotive vision processor that finds, for each
 salient pixel of a frame, where the same pixel was one frame earlier. It takes one 24-bit census
 signature with its position per core cycle, hashes it to one of 512 buckets, writes it into this
 frame's table set and probes last frame's set for the one entry with the same signature near the
 position that last frame's motion predicts. A temporal filter checks each vector against a coarse
 grid of last frame's vectors before it leaves for the vision DSP. The block is built in IHP SG13G2
-at 117.5 MHz (releases 1.0 and 1.1) and at 125 MHz (releases 1.2 and 1.3) with 12 single-port SRAM macros (five ways, two table sets, two grid macros), an APB
-register file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149.1 TAP.
-
-<img src="runs/cfm_metal_routed.png" width="480" alt="Routed layout of release 1.3: release 1.2's layout with the spare cells and the fix's wiring">
-<img src="runs/spares_added_cells.png" width="480" alt="The 179 spare sets that release 1.3's base added to release 1.2's layout, in red, around the twelve memories">
+at 117.5 MHz (releases 1.0 and 1.1) and at 125 MHz (releases 1.2 and 1.3) with 12 single-port SRAM
+macros (five ways, two table sets, two grid macros), an APB register file, scan in 8 chains, a March
+C- BIST on every macro and an IEEE 1149.1 TAP.
 
 ## Targets and results
 
-Release 1.3 is commit 05f2ba9, tagged `v1.3`; later commits change only records and documents. It is the 125 MHz grade (release 1.2) with spare
-cells, and with the first fix made on them in metal only: a core reset during the memory BIST no
-longer breaks the SRAM datasheet's idle cycle around a change of `A_BIST_EN`, a miss that releases
-1.0 to 1.2 carry. The base is release 1.2's routed layout with 179 spare sets of 20 cells added in
-free row space and nothing of release 1.2 moved, resized, removed or rerouted; the fix holds
-`A_BIST_EN` one edge after the BIST controller drops it and keeps the grid macros' sweep off
-during a core reset, on seven spare cells, changing the masks of Metal1, Via1, Metal2, Via2 and
-Metal3 only. Function, latency, stall, outline, ports, pins, pin order and taps are release
-1.2's. The base's figures come from run 16, `signoff run signoff/cfm125_spares.toml` (**SIGNOFF
-PASS**), and release 1.3's from run 17, `signoff run signoff/cfm125_metal.toml` in `make
-signoff-metal` (**SIGNOFF PASS**), which also ran the project's own checks. Releases 1.2 (commit
-f341aa4, tag `v1.2`, run 14), 1.1 (eafaa7a, `v1.1`, run 10) and 1.0 (d3cdd29, `v1.0`, run 9) are
-unchanged. The runs and their records are in [runs/](runs/README.rst).
+Release 1.3 is commit 05f2ba9, tagged `v1.3`, and later commits change only records and documents.
+It is the 125 MHz grade (release 1.2) with spare cells, and with the first fix made on them in
+metal only. A core reset during the memory BIST no longer breaks the SRAM datasheet's idle cycle
+around a change of `A_BIST_EN`, a miss that releases 1.0 to 1.2 carry. The base is release 1.2's
+routed layout with 179 spare sets of 20 cells added in free row space, and nothing of release 1.2
+moved, resized, removed or rerouted. The fix holds `A_BIST_EN` one edge after the BIST controller
+drops it and keeps the grid macros' sweep off during a core reset. It uses seven spare cells and
+changes the masks of Metal1, Via1, Metal2, Via2 and Metal3 only. Function, latency, stall,
+outline, ports, pins, pin order and taps are release 1.2's.
 
-| target | specification | release 1.3 (run 17) | release 1.2 (run 14) |
-|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 3% (0.24 ns) | met in func and bist, worst setup slack +0.186 ns | +0.186 ns |
-| hold, every corner | met with 50 ps uncertainty, also at the fast corner | met, worst hold slack +0.052 ns | +0.052 ns |
-| modes | func and bist at 125 MHz, shift and capture at 25 MHz, all closed | all four met at slow, typical and fast (84 of 84 slack items) | the same |
-| port budgets | west 5.53 ns and east 3.83 ns outside, south 50% of their clock | met | met |
-| outline, ports, pins, pin order, taps | those of release 1.1 and 1.2 | the same; frozen check against the base (base layers, ports, pins, pin order, outline, and every layer from Via3 up) | frozen against release 1.1 |
-| idle cycle around `A_BIST_EN` | both ports idle at the edge on each side of every change | kept in every reset case of the `resets` run, on the RTL and both netlists | broken by a core reset during the BIST (44 model errors in the same run) |
-| spare cells | sized for the idle-cycle fix anywhere and about 25 gates and 4 flip-flops within about 300 um, within 54.0% utilization | 179 sets (3,580 cells), 99.0% of row sites within 150 um of a set, 53.7% utilization | none, 52.7% |
-| masks changed by the fix | metal only | Metal1, Via1, Metal2, Via2, Metal3 (layer-by-layer comparison of the GDS) | (release) |
-| static IR drop | 1.6% per rail at BIST power (2% at 1.25 times), five taps per rail | 0.82% VDD, 0.84% VSS (SRAM power from its Liberty, an estimate) | 0.82% VDD, 0.84% VSS |
-| power at the BIST workload | reported | 95.4 mW, 81.0 mW of it in the macros | 95.4 mW, 81.0 mW |
-| scan chains | 8 chains within 2%, full scan | 755 to 756 flip-flops, every chain shifts in our simulation; the fix's held copy of `bist_en` is the one functional flip-flop outside them (see Status) | 755 to 756 |
-| latency, stall, rate | 7 cycles, at most 6 stall cycles, at least 995 per 1,000 cycles | 7, 998 | 7, 998 |
-| BIST | within 50,000 cycles, passes on the final netlist | 5,640 cycles, every macro passes on the final netlist at 8.0 ns | 5,640 |
-| size | about 33,000 cells planned (ceiling 66,000) | 34,363 cells placed, 3,580 of them spares | 30,783 |
-| DRC and LVS | clean, no waiver | clean (main rules and wells); extra rule sets and density: see Status | clean |
+The base's figures come from run 16, `signoff run signoff/cfm125_spares.toml` (**SIGNOFF PASS**),
+and release 1.3's from run 17, `signoff run signoff/cfm125_metal.toml` in `make signoff-metal`
+(**SIGNOFF PASS**), which also ran the project's own checks. Releases 1.0 to 1.2 are unchanged, and
+their commits and changes, with release 1.2's figures, are in [doc/releases.rst](doc/releases.rst).
+The runs and their records are in [runs/](runs/README.rst).
 
-Release 1.2 is the 125 MHz grade of release 1.1, on its outline, pins, pin order and supply taps,
-with the memories clocked 0.56 to 1.00 ns early and no RTL change. Release 1.1 added the retire
-write, made as a functional change on the routed database of release 1.0 (117 cells added, 87
-removed, none moved, 395 nets rerouted).
+| target | specification | release 1.3 (run 17) |
+|---|---|---|
+| core clock, slow corner (1.08 V, 125 C) with 5% OCV | 125 MHz (8.0 ns), setup uncertainty 3% (0.24 ns) | met in func and bist, worst setup slack +0.186 ns |
+| hold, every corner | met with 50 ps uncertainty, also at the fast corner | met, worst hold slack +0.052 ns |
+| modes | func and bist at 125 MHz, shift and capture at 25 MHz, all closed | all four met at slow, typical and fast (84 of 84 slack items) |
+| port budgets | west 5.53 ns and east 3.83 ns outside, south 50% of their clock | met |
+| outline, ports, pins, pin order, taps | those of release 1.1 and 1.2 | the same; frozen check against the base (base layers, ports, pins, pin order, outline, and every layer from Via3 up) |
+| idle cycle around `A_BIST_EN` | both ports idle at the edge on each side of every change | kept in every reset case of the `resets` run, on the RTL and both netlists |
+| spare cells | sized for the idle-cycle fix anywhere and about 25 gates and 4 flip-flops within about 300 um, within 54.0% utilization | 179 sets (3,580 cells), 99.0% of row sites within 150 um of a set, 53.7% utilization |
+| masks changed by the fix | metal only | Metal1, Via1, Metal2, Via2, Metal3 (layer-by-layer comparison of the GDS) |
+| static IR drop | 1.6% per rail at BIST power (2% at 1.25 times), five taps per rail | 0.82% VDD, 0.84% VSS (SRAM power from its Liberty, an estimate) |
+| power at the BIST workload | reported | 95.4 mW, 81.0 mW of it in the macros |
+| scan chains | 8 chains within 2%, full scan | 755 to 756 flip-flops, every chain shifts in our simulation; the fix's held copy of `bist_en` is the one functional flip-flop outside them (see Status) |
+| latency, stall, rate | 7 cycles, at most 6 stall cycles, at least 995 per 1,000 cycles | 7, 998 |
+| BIST | within 50,000 cycles, passes on the final netlist | 5,640 cycles, every macro passes on the final netlist at 8.0 ns |
+| size | about 33,000 cells planned (ceiling 66,000) | 34,363 cells placed, 3,580 of them spares |
+| DRC and LVS | clean, no waiver | clean (main rules and wells); extra rule sets and density: see Status |
 
 ## Status
 
@@ -105,18 +102,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 [doc/interface.rst](doc/interface.rst), the design review in
 [doc/design_review.rst](doc/design_review.rst), the scan chains in
 [doc/scan_chains.rst](doc/scan_chains.rst) (release 1.1) and
-[doc/scan_chains_125.rst](doc/scan_chains_125.rst) (the 125 MHz grade), and the chip-level notes and hand-off views in
-[doc/integration.rst](doc/integration.rst). The RTL was frozen at d5ed6f3, and the two review
-fixes after it are listed in the specification's RTL freeze section. Release 1.1's change is in the
-specification's sections Retiring old entries and Release 1.1 change, and its run record in
-[runs/09-retire-change.rst](runs/09-retire-change.rst). The 125 MHz grade is in the
-specification's section 125 MHz grade, its trial and plan in
-[runs/11-grade-trial-and-plan.rst](runs/11-grade-trial-and-plan.rst) and its sign-off in
-[runs/12-grade-signoff.rst](runs/12-grade-signoff.rst). Release 1.3 is in the specification's
-section Release 1.3, its base in [runs/14-spare-base.rst](runs/14-spare-base.rst), the fix in
-[runs/15-metal-fix.rst](runs/15-metal-fix.rst) and the clean rebuild in
-[runs/16-clean-checkout-1.3.rst](runs/16-clean-checkout-1.3.rst). The tools that run each step,
-and their versions, are in [tools/README.rst](tools/README.rst).
+[doc/scan_chains_125.rst](doc/scan_chains_125.rst) (the 125 MHz grade), and the chip-level notes and
+hand-off views in [doc/integration.rst](doc/integration.rst). The RTL was frozen at d5ed6f3, and the
+two review fixes after it are listed in the specification's RTL freeze section. Release 1.3 is in
+the specification's section Release 1.3, its base in [runs/14-spare-base.rst](runs/14-spare-base.rst),
+the fix in [runs/15-metal-fix.rst](runs/15-metal-fix.rst) and the clean rebuild in
+[runs/16-clean-checkout-1.3.rst](runs/16-clean-checkout-1.3.rst). The earlier releases, with the
+sections and run records that describe them, are in [doc/releases.rst](doc/releases.rst). The tools
+that run each step, and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Building and checking
 
