@@ -47,6 +47,7 @@ SIGNOFF_CONFIG ?= signoff/cfm.toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_BUILDS ?= synth final handoff
 SIGNOFF_DEF ?= $(FLOW_WORK)/results/final.def
+SIGNOFF_TAPS ?= signoff/cfm.limits.toml
 
 signoff:
 	@status=0; results=""; \
@@ -65,7 +66,7 @@ signoff:
 	step "scan and reset selftest" $(MAKE) --no-print-directory dft-selftest; \
 	step "floorplan of final DEF" python3 scripts/check_floorplan.py $(SIGNOFF_DEF) \
 	  --config flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)); \
-	step "supply taps on abstract" python3 scripts/check_lef_taps.py $(HANDOFF)/cfm.lef; \
+	step "supply taps on abstract" python3 scripts/check_lef_taps.py $(HANDOFF)/cfm.lef --limits $(SIGNOFF_TAPS); \
 	step "ports of hand-off views" python3 scripts/check_views.py --lef $(HANDOFF)/cfm.lef \
 	  $(foreach corner,slow typ fast,--lib $(HANDOFF)/cfm_$(corner).lib) --netlist $(HANDOFF)/cfm.v; \
 	if [ -n "$(SIGNOFF_SAME_ABSTRACT)" ]; then \
@@ -222,3 +223,80 @@ signoff-metal:
 	  SCAN_LAYOUT=$(METAL_RESULTS)/6_final DFT_WORK=$(METAL_BUILD)/dft HANDOFF=$(METAL_BUILD)/handoff \
 	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef \
 	  SIGNOFF_MASKS="$(SPARES_BUILD)/results/final.gds $(METAL_BUILD)/results/final.gds"
+
+# Six-way derivative (release 2.0 in progress): release 1.3's RTL, that is release 1.0's sources with the
+# patches of eco/, cfm125/ and metal/, then the derivative's own patches in cfm6/ (WAYS = 6, the
+# bench's expectations, its flow settings) and its own flow files in cfm6/copy/ (floorplan, power
+# grid, spare cells), in a copy that builds in a folder of its own. The released scripts are not
+# touched. The floorplan stage restarts when one of its scripts changes, the derivative's among them.
+G6_BUILD := $(BUILD)/g6
+G6_SOURCE := $(G6_BUILD)/source
+G6_PATCHES := $(METAL_PATCHES) $(sort $(wildcard cfm6/*.patch))
+G6_LAYOUT := $(G6_BUILD)/flow/results/ihp-sg13g2/cfm/base
+G6_FLOORPLAN_INPUTS := config.mk tracks.tcl layers.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl supplies.tcl \
+  spare_cells.tcl pins.tcl
+G6 = $(MAKE) --no-print-directory -C $(G6_SOURCE) BUILD=$(G6_BUILD) THREADS=$(THREADS) \
+  FLOORPLAN_INPUTS="$(addprefix $(G6_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6_SOURCE)/tools/flow_settings.tcl"
+
+.PHONY: source-6 cases-6 synth-6 floorplan-6 place-6 global-route-6 final-6 handoff-6 signoff-6 paths-6 pictures-6
+
+source-6:
+	rm -rf $(G6_BUILD)/staged
+	mkdir -p $(G6_BUILD)/staged $(G6_SOURCE)
+	cp -r $(ECO_COPY) $(G6_BUILD)/staged/
+	for patch in $(G6_PATCHES); do patch -p1 -s -d $(G6_BUILD)/staged < $$patch || exit 1; done
+	if [ -d cfm6/copy ]; then cp -r cfm6/copy/. $(G6_BUILD)/staged/; fi
+	rsync -rlc --delete $(G6_BUILD)/staged/ $(G6_SOURCE)/
+	rm -rf $(G6_BUILD)/staged
+	python3 scripts/eco_design.py $(G6_SOURCE)/design.json --root $(patsubst $(ROOT)/%,%,$(G6_SOURCE)) \
+	  --copy-flow --out $(G6_BUILD)/design.json
+	$(MAKE) --no-print-directory cases-6
+
+synth-6: source-6
+	$(G6) synth
+
+floorplan-6: synth-6
+	$(G6) floorplan
+
+# Through placement and scan stitching, with the placement checks
+place-6: synth-6
+	$(G6) place-check
+
+global-route-6: synth-6
+	$(G6) global-route
+
+final-6: synth-6
+	$(G6) final
+
+handoff-6: final-6
+	$(G6) handoff HANDOFF=$(G6_BUILD)/handoff HANDOFF_PIN_ANTENNAS=1
+
+# Sign-off of the derivative: its build and views, signoff/cfm6.toml and the same checks as make
+# signoff, with the taps that its configuration holds until they join its locked limits
+signoff-6:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6.toml SIGNOFF_TAPS=signoff/cfm6.toml \
+	  SIGNOFF_BUILDS="source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
+	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
+	  FLOW_CONFIG_CHECKED=$(G6_SOURCE)/flow/config.mk
+
+# Picture of the derivative's routed layout, committed with this rule
+pictures-6:
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(G6_BUILD)/flow/results/final.def \
+	  ROUTED_PICTURE_OUT=runs/cfm6_routed.png
+
+# Worst paths by class of a stage: make paths-6 PATHS_STAGE=4_cts
+paths-6:
+	$(G6) paths-by-class PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS)
+
+# Cases of the derivative's bench, written into its copy by the copy's own model at WAYS = 6 in place
+# of the released ones, and named in its design description. They are built, never committed. The
+# bench checks that they were written for its WAYS. Run after source-6.
+.PHONY: cases-6
+
+# The derivative's bench cases, from its own model at six ways, in its copy; they are generated, not
+# committed, because the project's cases are those of the locked testbench
+cases-6:
+	cd $(G6_SOURCE) && python3 model/gen_cases.py --ways 6 --quiet --out tests/cases
+	python3 -c 'import json, sys; path, data = sys.argv[1:]; design = json.load(open(path)); \
+	  design["bench"]["data"] = [data]; open(path, "w").write(json.dumps(design, indent=2) + "\n")' \
+	  $(G6_BUILD)/design.json $(patsubst $(ROOT)/%,%,$(G6_SOURCE))/tests/cases

@@ -49,6 +49,11 @@ step equivalence make equiv-placed
 # Constraints and taps on the placed design
 step early make early DEF=build/flow/results/placed.def
 
+# Six-way derivative: its copy with the cases of its own model at WAYS = 6, and the design and
+# testbench checks on it
+step six-source make source-6
+step six-function signoff run signoff/cfm6.toml --only lock,design,bench -j 8 --out build/ci/signoff-six-function
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
