@@ -48,6 +48,8 @@ SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_BUILDS ?= synth final handoff
 SIGNOFF_DEF ?= $(FLOW_WORK)/results/final.def
 SIGNOFF_TAPS ?= signoff/cfm.limits.toml
+SIGNOFF_FLOORPLAN_CHECK ?= scripts/check_floorplan.py
+SIGNOFF_FLOW_CONFIG ?= flow/config.mk
 
 signoff:
 	@status=0; results=""; \
@@ -64,8 +66,8 @@ signoff:
 	step "scan shift simulation" $(MAKE) --no-print-directory scan-sim; \
 	step "reset simulation" $(MAKE) --no-print-directory reset-sim; \
 	step "scan and reset selftest" $(MAKE) --no-print-directory dft-selftest; \
-	step "floorplan of final DEF" python3 scripts/check_floorplan.py $(SIGNOFF_DEF) \
-	  --config flow/config.mk $(foreach lef,$(FLOW_LEFS),--lef $(lef)); \
+	step "floorplan of final DEF" python3 $(SIGNOFF_FLOORPLAN_CHECK) $(SIGNOFF_DEF) \
+	  --config $(SIGNOFF_FLOW_CONFIG) $(foreach lef,$(FLOW_LEFS),--lef $(lef)); \
 	step "supply taps on abstract" python3 scripts/check_lef_taps.py $(HANDOFF)/cfm.lef --limits $(SIGNOFF_TAPS); \
 	step "ports of hand-off views" python3 scripts/check_views.py --lef $(HANDOFF)/cfm.lef \
 	  $(foreach corner,slow typ fast,--lib $(HANDOFF)/cfm_$(corner).lib) --netlist $(HANDOFF)/cfm.v; \
@@ -238,7 +240,7 @@ G6_FLOORPLAN_INPUTS := config.mk tracks.tcl layers.tcl scan_replace.tcl floorpla
 G6 = $(MAKE) --no-print-directory -C $(G6_SOURCE) BUILD=$(G6_BUILD) THREADS=$(THREADS) \
   FLOORPLAN_INPUTS="$(addprefix $(G6_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6_SOURCE)/tools/flow_settings.tcl"
 
-.PHONY: source-6 cases-6 synth-6 floorplan-6 place-6 global-route-6 final-6 handoff-6 signoff-6 paths-6 pictures-6
+.PHONY: source-6 cases-6 synth-6 floorplan-6 place-6 global-route-6 final-6 handoff-6 signoff-6 scan-chains-6 paths-6 pictures-6
 
 source-6:
 	rm -rf $(G6_BUILD)/staged
@@ -277,7 +279,12 @@ signoff-6:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6.toml SIGNOFF_TAPS=signoff/cfm6.toml \
 	  SIGNOFF_BUILDS="source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
-	  FLOW_CONFIG_CHECKED=$(G6_SOURCE)/flow/config.mk
+	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk
+
+# Chain description of the derivative's layout, committed with its generator
+scan-chains-6:
+	python3 scripts/chain_description.py $(G6_BUILD)/flow/results/final.def \
+	  --title "Scan chains of the six-way derivative" --out doc/scan_chains_6.rst
 
 # Picture of the derivative's routed layout, committed with this rule
 pictures-6:

@@ -70,8 +70,9 @@ if {$east_column * $dbu < $grid_width + 2 * $halo + 20 * $dbu} {
 # Grid pair at the core's east edge
 # It faces across a channel of its own at the height of the last channel,
 # south of the output FIFO by the vector port, so the filter sits between
-# it and the table block.
-set grid_x [expr {$core_x1 - $grid_width}]
+# it and the table block. It stays on the site grid, and so on the
+# tracks, like the table macros.
+set grid_x [expr {$core_x0 + (($core_x1 - $grid_width - $core_x0) / $site_width) * $site_width}]
 
 # Rows from the top
 # Set A faces down (R0) and set B faces up (MX), so each way's pair looks
