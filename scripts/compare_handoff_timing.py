@@ -49,9 +49,10 @@ def signoff_slacks(report, mode, corner):
             item = items.get(f"{check}/{mode}/{corner}")
             if item is None:
                 continue
-            match = re.match(r"(-?[\d.eE+-]+) ns \(at least [^)]*\), (.*) to (\S+)$", item["text"])
+            # A failing item ends with a count of the missing endpoints after a semicolon
+            match = re.match(r"(-?[\d.eE+-]+) ns \(at least [^)]*\), (.*) to ([^\s;]+)(?:; .*)?$", item["text"])
             if not match:
-                continue
+                sys.exit(f"unreadable sign-off item {item['name']}: {item['text']}")
             slack = float(match.group(1))
             if side not in found or slack < found[side]["slack"]:
                 found[side] = {"slack": slack, "check": check, "start": match.group(2), "end": match.group(3)}
