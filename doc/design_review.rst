@@ -24,7 +24,14 @@ with only the requirements and the specification's section on release 1.3. It wo
 in every BIST state at three timings through release 1.2 and the fix (30 cases, all keeping the
 rule on the fix and 15 breaking it on release 1.2), applied the planned edit to the netlist and ran
 the scan shift simulation on it. Row 45 was found while the bench patch was
-written. The last column names the testbench run that must show the
+written. Rows 46 to 48 come from the review of the plan for the six-way derivative, which worked
+its area, floorplan, power grid, timing, power, test and function, and row 49 from the derivative's
+first tree step. Rows 50 to 58 come from a review of the derivative's specification section and its
+patches and scripts, made apart from them, which read the copy's files and the layout's reports and
+checked the figures by arithmetic. One more of its findings, that the quarter taps were not the
+straps nearest their fractions of the die, was withdrawn once the straps' centre lines were read
+from the DEF, and row 54 did not hold on the layout. Row 59 was found by sign-off of the
+derivative's first full pass. The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -419,3 +426,114 @@ RTL and on the final netlist.
      - The fix keeps the grid idle for the whole reset; the specification's residual risks are
        corrected.
      - the ``resets`` run's held cases (run 17)
+   * - 46
+     - One floorplan script for five and six ways: the released floorplan script names ways a0 to
+       a4 and b0 to b4 and stops unless it finds 10 table and 2 grid macros. Releases 1.0 to 1.3
+       run it, so any change in the order of its placements or blockages changes release 1.0's
+       final DEF, and with it every later release's start.
+     - high
+     - The released floorplan, power grid and tree scripts stay as they are. The derivative's
+       floorplan and grid scripts are files of its own copy (``cfm6/copy/``), and its tree step is a
+       patch of the copy.
+     - clean-checkout rebuild of releases 1.0 to 1.3 to their recorded DEF checksums (run 23)
+   * - 47
+     - The released power grid script takes the column gap from every macro. With the grid pair in
+       the east column the span reaches the grid macros, the middle pair falls east of the
+       table-macro gap, and no gap row beside the macros gets a VSS strap.
+     - medium
+     - The derivative's grid script takes the gap from the table macros alone, and its floorplan
+       check requires a VDD and a VSS strap on TopMetal1 over every row in the gap.
+     - the derivative's floorplan check (314 gap rows, each under both straps), LVS and IR at
+       sign-off (run 22)
+   * - 48
+     - The plan's reason, twice the pixels, is not met by six ways: at 4,096 random signatures a
+       frame six ways drop 29.4% against today's 10.2% at 2,048. Six ways hold today's rate only up
+       to about 2,560 a frame, and the locked bench runs 2,048, so nothing would show the gap.
+     - medium
+     - The specification states the density the derivative is built for (2,560 a frame, 9.9%
+       dropped, 4.9% at 2,048), and a phase of the derivative's ``workload`` run prints the
+       dropped share at 2,560 a frame and holds it to the even spread's.
+     - the density phase of ``workload`` on the derivative's RTL (9.6%, run 19)
+   * - 49
+     - On the six-way die the tree's nets above a memory's leaf are far from the eastern memories
+       or full. The tree step put 12 of the 14 memories under the 0.5 ns bound, the eastern ones up
+       to 0.25 ns late, and stopped.
+     - high
+     - A spine of five buffers from the clock pin along the middle channel, which the memories may
+       tap within a step, with the clock pin's own net never a tap.
+     - the tree step's memory report, every memory within 0.5 to 1.5 ns (runs 21 and 22)
+   * - 50
+     - ``make signoff-6`` ran the released floorplan check with the released flow settings on the
+       derivative, which expects 12 macros, so the derivative's own checks never ran at sign-off.
+     - high
+     - The step takes the checker and the settings as variables, and ``make signoff-6`` names the
+       copy's.
+     - the floorplan step of ``make signoff-6`` (run 22)
+   * - 51
+     - Ways 5 and the grid macros tap the tree's root net, whose buffer then drives branches of
+       about 2 mm. They are early by 0.60 to 0.74 ns at the slow corner but only 0.11 to 0.18 ns at
+       the fast one, and the tree step bounds only the slow corner. Hold repair makes up the rest at
+       their inputs.
+     - medium
+     - None in the first full pass. For closure the tree step will leave the root net out, bound
+       the fast corner too, and bring a spine branch down to the lowest channel.
+     - none yet (the tree step's memory report shows both corners)
+   * - 52
+     - A memory that chooses its tap again could remove a spine buffer that is still in the
+       spine's list, and the step would then use a destroyed net.
+     - medium
+     - A memory's re-choice no longer removes a spine buffer. Trailing spine buffers without a
+       load are removed once, after the last choice.
+     - none (no run re-chooses a spine tap)
+   * - 53
+     - Seven spare sets (131 cells) stand in the column gap beside the abutted rows, which the
+       placer leaves to the wires. Global routing ended with 2 gcell edges 2 tracks over their
+       adjusted capacity, all in that gap.
+     - low
+     - Kept, because every row site must lie within 150 um of a set and the gap's rows are more
+       than 150 um from any channel. Both edges had free tracks, and detailed routing ended with
+       no violation.
+     - global and detailed routing of the derivative (runs 21 and 22)
+   * - 54
+     - The grid macros would stand 0.18 um off the site and track grid if placed flush with the
+       core's edge as the flow settings give it (2,790.90 um).
+     - low
+     - The floorplan already puts the core's east edge on the site grid (2,790.72 um), so they were
+       on it. The script now snaps them to the site grid itself, which left them in place
+       (x = 2,374.08 um in runs 21 and 22).
+     - DRC at sign-off (run 22)
+   * - 55
+     - The draft of the derivative's specification gave the density formula without the bucket
+       count, the spare area as 55,800 um2, each spine buffer as about 0.1 ns and each spare
+       piece as within 60 um of its point (it is within 60 um in x and in y).
+     - low
+     - Corrected in the specification.
+     - none (documents)
+   * - 56
+     - No fault run injects into a table macro, and none into the sixth way's (macros 5 and 11), so
+       an indexing error in ``table_fail`` that the bench shares with the RTL would pass.
+     - low
+     - None yet. Sign-off's twelve runs are taken, so such a run would stand outside sign-off.
+     - none
+   * - 57
+     - The specification named a chain description of the derivative that no rule wrote.
+     - low
+     - ``make scan-chains-6`` writes it from the final layout.
+     - the scan shift simulation on the derivative's final netlist (run 22)
+   * - 58
+     - ``make source-6`` copies the released five-way cases into the derivative's copy before it
+       generates its own, so a bench run that reads the copy at that moment sees five-way cases.
+     - low
+     - None. The bench then fails on the missing six-way marker, so the run fails rather than
+       passes, and no bench run is started beside ``make source-6``.
+     - none
+   * - 59
+     - In the derivative's first full pass, hold repair put 2.8 ns of delay cells on the cone from
+       the intake's ``s0_valid``, which the early-clocked ready flip-flop shares with registers that
+       the main tree clocks 1.4 to 1.9 ns later, and ``s_axis_tready`` missed setup by 0.160 ns at
+       the slow corner while the flow's estimate stayed positive.
+     - high
+     - None in the first full pass. For closure the hold delay goes on the branches to the
+       late-clocked registers, for example with a setup margin for the flow's repair or delay
+       cells at those registers' inputs.
+     - sign-off's slack check in func and bist (run 22 fails it)

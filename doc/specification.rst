@@ -1141,6 +1141,319 @@ Metal4 keeps them, and only the Via1 over that pin is taken out, so that no mask
 changes. The frozen check of release 1.3 keeps base layers, ports, pins, pin order and outline of
 the base, and allows changes on Metal1, Via1, Metal2, Via2 and Metal3 only.
 
+Six-way derivative (release 2.0)
+================================
+
+A second chip of the family sees denser scenes, with about a quarter more salient pixels a frame.
+It gets a derivative of the block with six ways (``WAYS`` = 6), the largest size the requirements
+accept, and so 14 macros: 12 table macros in two sets of six and the two grid macros. Everything
+else is release 1.3's block. It keeps release 1.1's retire write and release 1.3's idle-cycle fix,
+the 125 MHz grade's clocks and port budgets in ns, the four modes, the ports and their edges,
+latency 7 and one signature per cycle. The derivative is a new layout on every mask with an outline
+of its own, so release 1.3's fix is in its RTL and its spare cells are placed by its own flow.
+Releases 1.0 to 1.3 stay as they are and rebuild byte for byte.
+
+Its sources are release 1.3's (release 1.0's with the patches in ``eco/``, ``cfm125/`` and
+``metal/``) with the derivative's own patches in ``cfm6/`` and its own flow files in
+``cfm6/copy/``, in a copy that builds in ``build/g6``. The released floorplan, power grid and tree
+scripts are not touched (design review row 46). The sign-off configuration is
+``signoff/cfm6.toml`` with the locked ``signoff/cfm6.limits.toml``, and the make targets end in
+``-6`` (``make place-6``, ``make final-6``, ``make signoff-6``). The release is 2.0, tagged
+``v2.0`` once it is closed.
+
+Density
+-------
+
+With N signatures a frame spread evenly over the B = 512 buckets, a bucket receives k of them with
+the binomial probability for p = 1/B, and each signature past the W ways of its bucket is dropped.
+The share dropped is therefore
+
+.. math::
+
+   \frac{B}{N} \sum_{k > W} (k - W) \binom{N}{k} p^k (1 - p)^{N - k}.
+
+The derivative is built for about 2,560 signatures a frame.
+
+.. list-table:: Share of signatures dropped on a full bucket, even spread
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - signatures a frame
+     - five ways
+     - six ways
+   * - 2,048
+     - 10.2%
+     - 4.9%
+   * - 2,560
+     - 17.5%
+     - 9.9%
+   * - 4,096
+     - 39.5%
+     - 29.4%
+
+Six ways therefore hold today's drop rate at a quarter more pixels, and no more. Twice the pixels
+would need more buckets, which the requirements do not allow (design review row 48). The
+derivative's ``workload`` run ends with a density phase of four frames of 2,560 random signatures,
+whose counters must equal the model's and whose dropped share must lie within 1.5 points of the
+even spread's 9.85%. On the derivative's RTL it printed
+``density: 2560 signatures a frame, 982 dropped of 10240 (9.6%)``.
+
+Function and RTL
+----------------
+
+The RTL is release 1.3's with ``WAYS`` = 6 in the package. The parameter sizes the ways, the
+occupancy (three bits a bucket, saturating at six, as at five), the selection and the BIST. Only
+the core's BIST fail port was written out as 12 bits and now takes ``MACROS`` = 2 WAYS + 2 = 14.
+Release 1.3's fix is in the RTL as written there: ``A_BIST_EN`` is ``bist_en`` OR its copy held one
+edge, and the grid's sweep writes only outside the core reset. The held copy has no reset, so the
+layout gives it a scan flip-flop with its reset pin tied high, like every other flip-flop, and it
+sits in a chain. ``scan_mode`` still takes it out of ``A_BIST_EN`` in the scan modes. The
+derivative has no functional flip-flop outside the chains.
+
+The BIST runs on all 14 macros at once, in 5,640 cycles as at five ways, since the march length
+is set by the 512 words and not by the number of macros. BIST_STATUS is 16 bits long.
+
+.. list-table:: BIST_STATUS of the derivative (TAP instruction BIST_STATUS, code 0101)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bit
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - running
+   * - 2 to 7
+     - fail of table set A, ways 0 to 5 (macros 0 to 5)
+   * - 8 to 13
+     - fail of table set B, ways 0 to 5 (macros 6 to 11)
+   * - 14, 15
+     - fail of grid macros 0 and 1 (macros 12 and 13)
+
+The TAP's instructions, codes and timing are those of the released block. A status read shifts 16
+bits, and a passing run reads 1, 0 and fourteen 0s. The chains of the derivative are listed in
+the scan chain description of the six-way derivative.
+
+The testbench stays as locked at release 1.1, with release 1.3's model check, and a patch in
+``cfm6/`` gives it the derivative's expectations (six ways, 16 status bits, the fail bits of the
+grid macros as macros 12 and 13). Its cases come from the reference model at six ways. They are
+generated into the derivative's copy by ``make source-6``, because the project's own cases are
+those of the locked testbench. The ``hazards`` case fills one bucket with eight signatures back to
+back, so the seventh and eighth are dropped and counted as overflows.
+
+Size
+----
+
+Each way adds a 512x64 macro to each set, 2 x 150,102 = 300,204 um2, and its share of the logic.
+The plan started from release 1.3's base (34,363 cells, 3,580 of them spares) and estimated about
+32,500 cells of logic and 3,500 spares. Trial synthesis of the derivative's RTL gave 23,262 cells,
+7.0% more than release 1.3's RTL (21,737), with 6,213 flip-flops against 6,046 (run 19). Scaling
+release 1.3's 30,783 logic cells as routed by the same 7.0% gives about 32,900, so the plan stood
+and was not corrected. The spares came out at 4,260 cells, more than planned, for the reason given
+under Spare cells below. The cell ceiling of the limits (72,000) is twice the plan.
+
+.. list-table:: Size of the derivative
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - logic cells
+     - spare cells
+     - area of cells (um2)
+   * - synthesis (run 19)
+     - 23,262
+     - none
+     - (not placed)
+   * - placed, on the 52% outline (run 20)
+     - 29,955
+     - 4,260
+     - 702,369
+   * - routed, fill left out (run 22)
+     - 32,568
+     - 4,260
+     - 742,307
+
+The routed layout holds 32,568 logic cells, within 0.2% of the plan's 32,500, and fills 52.7% of
+the core with the macros. The macros take 12 x 150,102 + 2 x 79,720 = 1,960,669 um2 and the spare
+sets 53,300 um2.
+
+Floorplan
+---------
+
+The die is the 3:2 rectangle on which the placed area, spares included, fills 52% of the core, with
+the released core margins (10.08 um west and east, 11.34 um south and at least that north). The
+first placement on a die of 2,819.52 um put 2,664,999 um2 into the core, 51.3% of it. The core that
+this area fills to 52% is 5.125 mm2, so the die became 2,800.98 x 1,867.32 um (5,230,326 um2) with
+488 rows, and the placement on it filled 51.9% of the core.
+
+The macro block keeps release 1.2's arrangement. Two columns of table macros stand in six rows, set
+A above in R0 and set B below in MX, facing each other across a channel, with ways 0 and 1, 2 and
+3, and 4 and 5 in the three channels. Rows 2 and 3 and rows 4 and 5 stand back to back 4 um apart.
+The six rows take 6 x 191.34 = 1,148.04 um, so each channel is (1,844.64 - 1,148.04 - 8) / 3 =
+229.53 um high.
+
+The columns stand on the 0.48 um site grid, so the widths add up to the rows' 2,780.64 um, 0.18 um
+inside the core that the margins give.
+
+.. list-table:: Columns across the core
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - width (um)
+   * - west column
+     - 440
+   * - halo
+     - 10
+   * - west table column
+     - 784.48
+   * - column gap
+     - 60.32
+   * - east table column
+     - 784.48
+   * - halo
+     - 10
+   * - east column, logic beside the grid pair
+     - 264.48
+   * - halo
+     - 10
+   * - grid macros, at the core's east edge
+     - 416.64
+   * - sum
+     - 2,780.64
+
+The sixth way takes the place that the grid pair had beside way 4 in the five-way block, and the
+grid pair moves to the east column. It stands at the core's east edge as a facing pair across a
+channel of its own, level with ways 4 and 5 (grid 0 in R0 beside set A, grid 1 in MX beside set B),
+south of the output FIFO, which sits at mid-height by the ``m_axis`` pins. The grid's valid
+arrays, the selection and the filter fill the east column between the table block and the grid
+pair. The grid is read at S1 by an address that leaves the west column and now crosses the whole
+block (about 2 mm), and its read data go back from the grid's read registers to every way's
+compare. At placement with ideal clocks the worst path into a grid address had 2.80 ns to spare
+and the grid's registered read data to the ways' window registers 1.09 ns (run 20), so the
+arrangement was kept.
+
+The power grid is the released one, with one change. Its middle TopMetal1 pair must stand over the
+gap between the two table-macro columns, whose rows reach no other strap. The released grid script
+takes the gap from every macro, and with the grid pair in the east column that span would reach
+the grid macros and leave the gap's rows without a VSS strap (design review row 47). The
+derivative's grid script takes the gap from the table macros alone, and its floorplan check
+requires a VDD and a VSS strap on TopMetal1 over every row in the gap (314 rows at placement).
+
+Supply taps
+-----------
+
+The chip feeds each rail at five taps on TopMetal1, at the same fractions of the die as the released
+block: on the VDD strap nearest (W/4, H/4), (3W/4, H/4), (W/2, H/2), (W/4, 3H/4) and (3W/4, 3H/4),
+with each VSS tap on the VSS strap 12 um east. On the derivative's outline they are these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - tap
+     - VDD (x, y in um)
+     - VSS (x, y in um)
+   * - (W/4, H/4)
+     - 735.76, 466.83
+     - 747.76, 466.83
+   * - (3W/4, H/4)
+     - 2,096.56, 466.83
+     - 2,108.56, 466.83
+   * - (W/2, H/2)
+     - 1,416.16, 933.66
+     - 1,428.16, 933.66
+   * - (W/4, 3H/4)
+     - 735.76, 1,400.49
+     - 747.76, 1,400.49
+   * - (3W/4, 3H/4)
+     - 2,096.56, 1,400.49
+     - 2,108.56, 1,400.49
+
+BIST on all 14 macros at 125 MHz is the heaviest load. Scaling release 1.3's 95.4 mW (81.0 mW of
+it in 12 macros) by 14/12 for the macros gives about 110 mW, and the 1.6% static drop allowed at
+that power is 19 mV per rail.
+
+Memories clocked early
+----------------------
+
+The memories are clocked early for the reasons given for the 125 MHz grade, with the same target
+(0.9 ns at the slow corner) and bounds (0.5 to 1.5 ns). On the six-way die the tree alone cannot
+give that. Its insertion delay at the slow corner is about 2 ns, and its nets above an eastern
+memory's leaf are full or far from the memory. The first tree of the derivative (run 21) left 12 of
+the 14 memories under the lower bound, the eastern ones up to 0.25 ns late. The memories can
+therefore also take their clocks from a spine of their own, ``sg13g2_buf_16`` buffers 560 um apart
+from the clock pin east along the middle channel, at the pin's height (five are placed, and those
+at the east end that no memory takes are removed). With the memory branches
+that it drives, each buffer adds about 0.2 ns at the slow corner, so the spine reaches the east
+column in about half the tree's insertion delay. The tree step times each memory's buffer on the
+tree nets above its leaf and on the spine buffers within one step of it, and keeps the one nearest
+0.9 ns. The clock pin's own net is never a tap, because the chip's driver would carry the branch's
+wire and slow the whole tree. In run 22 every memory came 0.60 to 0.95 ns early at the slow corner
+and 0.11 to 0.46 ns at the fast one. Ways 0, 3 and 4 take the spine's third and fourth buffers,
+ways 1 and 2 a net of the tree's first level, and way 5 and the grid macros the tree's root net,
+which leaves them the least early at the fast corner (design review row 51). Hold repair makes up
+the rest at their inputs.
+
+Spare cells
+-----------
+
+The sets are those of release 1.3 (the same 20 cells with seven tie-low and one tie-high cell, no
+scan cell, the flip-flops' clocks tied). The derivative's flow places them after the macros and the
+power grid and before global placement, fixed, and ties their inputs in the netlist, so that the
+router wires the tie nets with the design. Each set is placed as seven pieces, each piece a tie cell
+with the cells it ties, at the free row space nearest its point, within 60 um of it in x and in y.
+The points are a square grid of 150 um pitch from half a pitch inside the core's corner. Then the
+rows are sampled every 16 sites on every second row, and a set is added at a sample that is more
+than 140 um from a set's point (10 um under the 150 um reach, to cover the sites between samples)
+or whose 300 um square holds fewer than three sets, so that a fix of a region finds enough cells.
+A piece that finds no such place drops its set. On the derivative's floorplan this gives
+162 sets on the grid and 51 added, 213 sets of 20 cells (4,260 cells, 53,300 um2, 1.04% of the
+core), more than the plan's 3,500 cells because the grid does not skip the column gap and the
+channels' edges. The floorplan check found every row site within 150 um of a set (worst 141 um)
+and 99.6% of the 300 um squares with three sets or more. The sets count toward the 52%, their flip-
+flops take no clock and no scan, and the chain check leaves out ``spare_*``.
+
+Test
+----
+
+Eight chains within 2% of each other hold every flip-flop but the spares, the held copy of
+``bist_en`` among them, with lockup latches where a chain crosses from one clock to the next
+(8 chains of 776 to 777 flip-flops and 2 lockup latches in run 22, every one shifting in the scan
+shift simulation). IR drop is judged at BIST power on all 14 macros at 125 MHz, at the five taps
+per rail above. Run 22 measured 112.3 mW at that workload, 95.8 mW of it in the macros, and a
+static drop of 0.80% on VDD and 0.86% on VSS.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen as it stands at commit 9b6bd34, release 1.3's RTL with
+``cfm6/ways.patch``. The first full pass (run 22) called for no RTL change. Every path class met
+8.0 ns at placement with ideal clocks, the grid's read address across the block with 2.80 ns to
+spare (run 20). At sign-off one path missed setup, into the ready flip-flop by 0.160 ns, through
+hold delay cells that repair put on logic that it shares with late-clocked registers (design review
+row 59). That is a matter of where the layout puts hold delay, and the same logic met 8.0 ns in
+release 1.3. From now on an RTL change of the derivative needs a reason from a report, a review or
+a failing test.
+
+The outline is fixed with the freeze, from the placed area as described under Floorplan above, and
+joins the locked limits with the taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - die
+     - 2,800.98 x 1,867.32 um = 5,230,326 um2 (3:2)
+   * - core
+     - 2,780.82 x 1,844.64 um = 5,129,612 um2, from (10.08, 11.34) to (2,790.90, 1,855.98)
+   * - die-area goal
+     - 5,229,500 to 5,231,000 um2
+   * - supply taps
+     - five per rail on TopMetal1, as listed under Supply taps above
+
 Verification
 ============
 

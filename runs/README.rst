@@ -183,6 +183,55 @@ step.
      - 0 (the grade)
      - 53.7%
      - `clean checkout of 1.3 <16-clean-checkout-1.3.rst>`_
+   * - 19
+     - six-way derivative, synthesis and every bench run on its RTL
+     - -0.054 (synthesis, ideal clocks)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - `six-way trial <17-six-way-trial.rst>`_
+   * - 20
+     - six-way derivative, placement on its floorplan and on the 52% outline
+     - 0 (+0.459)
+     - 0
+     - -0.323 (before the tree)
+     - not routed
+     - not routed
+     - 51.9%
+     - `six-way placement <18-six-way-placement.rst>`_
+   * - 21
+     - six-way derivative, clock tree with the memory spine, global and detailed route
+     - 0 (+0.201 at global route, +0.11 final)
+     - 0
+     - +0.100
+     - 2 gcell edges, free tracks
+     - 0 (router)
+     - 52.7%
+     - `six-way placement <18-six-way-placement.rst>`_
+   * - 22
+     - six-way derivative, GDS, sign-off in every mode (SIGNOFF FAIL), ``make signoff-6``
+     - -0.160 (sign-off, 1 endpoint)
+     - -0.160
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `six-way full pass <19-six-way-full-pass.rst>`_
+   * - 23
+     - GDS of releases 1.0 to 1.3 from a clean checkout
+     - as recorded
+     - as recorded
+     - as recorded
+     - 0
+     - as recorded
+     - as recorded
+     - `clean checkout beside the derivative <20-clean-checkout-six-way.rst>`_
+
+The six-way derivative's figures in the README and the specification come from runs 19 to 22 and
+are not signed off: run 22, ``make signoff-6``, gave SIGNOFF FAIL on one setup path and on its
+unrecorded figures, so nothing of it is written to ``signoff.csv`` yet.
 
 The README's figures of release 1.3 come from run 17, ``make signoff-metal``, and those of its
 base from run 16, ``signoff run signoff/cfm125_spares.toml`` with the record option and ``make

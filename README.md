@@ -96,6 +96,23 @@ Open:
 Each of these stands in `signoff/pending` with its figure, as a row of the project's own that no
 sign-off check reads.
 
+## Six-way derivative (in progress)
+
+A derivative with six ways (`WAYS` = 6, 14 macros) on an outline of its own is in progress as
+release 2.0, for a chip that sees about a quarter more salient pixels a frame. At 2,560 signatures
+a frame its density run drops 9.6% of them, where five ways would drop about 17.5%. It is release
+1.3's block in
+every other respect, built from its own copy (`cfm6/`, `make source-6`) into `build/g6`, and is
+described in the specification's section Six-way derivative and in runs 19 to 22, with its
+layout picture in [runs/cfm6_routed.png](runs/cfm6_routed.png). Its RTL is
+frozen at 9b6bd34, and its outline (2,800.98 x 1,867.32 um) and taps are fixed and wait to join
+its locked limits. The first full pass is run 22, `make signoff-6` at 511fe3b: `signoff
+run signoff/cfm6.toml` gave SIGNOFF FAIL with 28 checks passed in every mode, among them DRC, LVS,
+equivalence, the bench, IR drop (0.86%) and power (112 mW). It failed on one setup path, 0.160 ns
+short into the `s_axis_tready` flip-flop at the slow corner in func and bist, and on its figures not
+being recorded yet (both rows in `signoff/pending`). Every chain shifts in our simulation. The
+derivative is not signed off, and release 1.3 stays the current release.
+
 ## Documents
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
@@ -120,7 +137,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on the RTL, synthesis, the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and sign-off's lock, design and bench checks of release 1.1, of the 125 MHz grade (8.0 ns) and of release 1.3 on their copies |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on the RTL, synthesis, the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and sign-off's lock, design and bench checks of release 1.1, of the 125 MHz grade (8.0 ns), of release 1.3 and of the six-way derivative on their copies |
 | `make sim-all` | every testbench run in the simulator |
 | `make cases` | the reference model's bench cases in `tests/cases/` again |
 | `make synth`, `make final` | synthesis, and the layout to GDS (8 threads, fixed) |
@@ -144,6 +161,10 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make signoff-spares` | the base: the builds it starts from, its views, `signoff/cfm125_spares.toml`, the same checks as `make signoff`, and every released net held to release 1.2's |
 | `make signoff-metal` | release 1.3: the same, with `signoff/cfm125_metal.toml`, and the masks that its GDS changes against the base's held to Metal1, Via1, Metal2, Via2 and Metal3 |
 | `make masks-selftest`, `make pictures-metal` | the mask comparison on the base with one cell moved (it must fail), and the README's pictures of release 1.3, which are committed |
+| `make source-6`, `make cases-6`, `make synth-6` | the six-way derivative: release 1.3's sources with the patches of `cfm6/` and its flow files in a copy in `build/g6/source`, its bench cases from the model at six ways, and its synthesis |
+| `make place-6`, `make global-route-6`, `make final-6`, `make handoff-6` | the derivative's layout through placement with its checks, through global route, to GDS, and its views in `build/g6/handoff/` |
+| `make signoff-6` | the derivative: its build and views, `signoff/cfm6.toml` and the same checks as `make signoff`, with its own floorplan check and the taps of its configuration |
+| `make paths-6 PATHS_STAGE=stage`, `make scan-chains-6`, `make pictures-6` | the derivative's worst paths by class, and its chain description and layout picture, which are committed |
 
 `build/` holds every result and is never committed; it can be a link to a cache folder. Each
 synthesis and layout stage is redone when the content of its inputs changes. `runs/` keeps the
