@@ -470,12 +470,13 @@ RTL and on the final netlist.
        copy's.
      - the floorplan step of ``make signoff-6`` (run 22)
    * - 51
-     - Ways 5 and the grid macros tap the tree's root net, whose buffer then drives branches of
-       about 2 mm. They are early by 0.60 to 0.74 ns at the slow corner but only 0.11 to 0.18 ns at
-       the fast one, and the tree step bounds only the slow corner. Hold repair makes up the rest at
+     - Memories that tap the tree's root net, whose buffer then drives branches of about 2 mm, are
+       early at the slow corner but hardly at the fast one, and the tree step bounds only the slow
+       corner. In run 22 way 5 and the grid macros came 0.11 to 0.18 ns early at the fast corner;
+       in run 24 the grid macros came 0.06 and 0.08 ns late there. Hold repair makes up the rest at
        their inputs.
      - medium
-     - None in the first full pass. For closure the tree step will leave the root net out, bound
+     - None in the first two passes. For closure the tree step will leave the root net out, bound
        the fast corner too, and bring a spine branch down to the lowest channel.
      - none yet (the tree step's memory report shows both corners)
    * - 52
@@ -533,7 +534,6 @@ RTL and on the final netlist.
        the main tree clocks 1.4 to 1.9 ns later, and ``s_axis_tready`` missed setup by 0.160 ns at
        the slow corner while the flow's estimate stayed positive.
      - high
-     - None in the first full pass. For closure the hold delay goes on the branches to the
-       late-clocked registers, for example with a setup margin for the flow's repair or delay
-       cells at those registers' inputs.
-     - sign-off's slack check in func and bist (run 22 fails it)
+     - The flow's repair keeps 0.3 ns of setup, which its hold repair keeps too, so the hold delay
+       goes on the branches to the late-clocked registers.
+     - sign-off's slack check in func and bist (run 22 fails it, run 24 passes with +0.355 ns)

@@ -1272,9 +1272,14 @@ under Spare cells below. The cell ceiling of the limits (72,000) is twice the pl
      - 32,568
      - 4,260
      - 742,307
+   * - routed, repair keeping 0.3 ns of setup (run 24)
+     - 33,523
+     - 4,260
+     - 753,172
 
-The routed layout holds 32,568 logic cells, within 0.2% of the plan's 32,500, and fills 52.7% of
-the core with the macros. The macros take 12 x 150,102 + 2 x 79,720 = 1,960,669 um2 and the spare
+The first routed layout held 32,568 logic cells, within 0.2% of the plan's 32,500. The second,
+whose repair keeps 0.3 ns of setup (see RTL freeze below), holds 33,523, 3.1% over the plan, and
+fills 52.9% of the core with the macros. The macros take 12 x 150,102 + 2 x 79,720 = 1,960,669 um2 and the spare
 sets 53,300 um2.
 
 Floorplan
@@ -1390,10 +1395,10 @@ column in about half the tree's insertion delay. The tree step times each memory
 tree nets above its leaf and on the spine buffers within one step of it, and keeps the one nearest
 0.9 ns. The clock pin's own net is never a tap, because the chip's driver would carry the branch's
 wire and slow the whole tree. In run 22 every memory came 0.60 to 0.95 ns early at the slow corner
-and 0.11 to 0.46 ns at the fast one. Ways 0, 3 and 4 take the spine's third and fourth buffers,
-ways 1 and 2 a net of the tree's first level, and way 5 and the grid macros the tree's root net,
-which leaves them the least early at the fast corner (design review row 51). Hold repair makes up
-the rest at their inputs.
+and 0.11 to 0.46 ns at the fast one. In run 24, with another tree, they came 0.52 to 1.19 ns early
+at the slow corner, but the grid macros, which took the tree's root net, came 0.06 and 0.08 ns late
+at the fast one (design review row 51). Hold repair makes up the difference at their inputs, and
+for closure the step must bound the fast corner too.
 
 Spare cells
 -----------
@@ -1419,10 +1424,10 @@ Test
 
 Eight chains within 2% of each other hold every flip-flop but the spares, the held copy of
 ``bist_en`` among them, with lockup latches where a chain crosses from one clock to the next
-(8 chains of 776 to 777 flip-flops and 2 lockup latches in run 22, every one shifting in the scan
-shift simulation). IR drop is judged at BIST power on all 14 macros at 125 MHz, at the five taps
-per rail above. Run 22 measured 112.3 mW at that workload, 95.8 mW of it in the macros, and a
-static drop of 0.80% on VDD and 0.86% on VSS.
+(8 chains of 776 to 777 flip-flops and 2 lockup latches in runs 22 and 24, every one shifting in
+the scan shift simulation). IR drop is judged at BIST power on all 14 macros at 125 MHz, at the
+five taps per rail above. Run 24 measured 112.4 mW at that workload, 95.8 mW of it in the macros,
+and a static drop of 0.66% on VDD and 0.70% on VSS.
 
 RTL freeze
 ----------
@@ -1430,11 +1435,12 @@ RTL freeze
 The derivative's RTL is frozen as it stands at commit 9b6bd34, release 1.3's RTL with
 ``cfm6/ways.patch``. The first full pass (run 22) called for no RTL change. Every path class met
 8.0 ns at placement with ideal clocks, the grid's read address across the block with 2.80 ns to
-spare (run 20). At sign-off one path missed setup, into the ready flip-flop by 0.160 ns, through
-hold delay cells that repair put on logic that it shares with late-clocked registers (design review
-row 59). That is a matter of where the layout puts hold delay, and the same logic met 8.0 ns in
-release 1.3. From now on an RTL change of the derivative needs a reason from a report, a review or
-a failing test.
+spare (run 20). At sign-off of the first pass one path missed setup, into the ready flip-flop by
+0.160 ns, through hold delay cells that repair put on logic that it shares with late-clocked
+registers (design review row 59, run 22). That was a matter of where the layout puts hold delay.
+With the flow's repair keeping 0.3 ns of setup, which its hold repair keeps too, the second pass
+met setup by +0.355 ns and hold by +0.058 ns in every mode at sign-off (run 24). From now on an RTL
+change of the derivative needs a reason from a report, a review or a failing test.
 
 The outline is fixed with the freeze, from the placed area as described under Floorplan above, and
 joins the locked limits with the taps.

@@ -133,6 +133,6 @@ sign-off's:
 
 Given a report whose item it cannot read, it stops with ``unreadable sign-off item``.
 
-What stays open: the setup miss above, the fast-corner early clock of way 5 and the grid macros
-(design review row 51), the record of the figures, and a fault run on a table macro (design review
-row 56).
+What stayed open: the setup miss above, which run 24 closed, the fast-corner early clock of way 5
+and the grid macros (design review row 51), the record of the figures, and a fault run on a table
+macro (design review row 56).

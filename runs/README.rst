@@ -228,10 +228,19 @@ step.
      - as recorded
      - as recorded
      - `clean checkout beside the derivative <20-clean-checkout-six-way.rst>`_
+   * - 24
+     - six-way derivative, second full pass with 0.3 ns of setup kept in repair, ``make signoff-6``
+     - 0 (+0.355, sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 52.9%
+     - `six-way second pass <21-six-way-second-pass.rst>`_
 
-The six-way derivative's figures in the README and the specification come from runs 19 to 22 and
-are not signed off: run 22, ``make signoff-6``, gave SIGNOFF FAIL on one setup path and on its
-unrecorded figures, so nothing of it is written to ``signoff.csv`` yet.
+The six-way derivative's figures in the README and the specification come from runs 19 to 24 and
+are not signed off. Run 22 failed on one setup path, and run 24 met timing in every mode with its
+figures not yet recorded, so nothing of the derivative is written to ``signoff.csv`` yet.
 
 The README's figures of release 1.3 come from run 17, ``make signoff-metal``, and those of its
 base from run 16, ``signoff run signoff/cfm125_spares.toml`` with the record option and ``make

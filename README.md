@@ -103,15 +103,18 @@ release 2.0, for a chip that sees about a quarter more salient pixels a frame. A
 a frame its density run drops 9.6% of them, where five ways would drop about 17.5%. It is release
 1.3's block in
 every other respect, built from its own copy (`cfm6/`, `make source-6`) into `build/g6`, and is
-described in the specification's section Six-way derivative and in runs 19 to 22, with its
-layout picture in [runs/cfm6_routed.png](runs/cfm6_routed.png). Its RTL is
-frozen at 9b6bd34, and its outline (2,800.98 x 1,867.32 um) and taps are fixed and wait to join
-its locked limits. The first full pass is run 22, `make signoff-6` at 511fe3b: `signoff
-run signoff/cfm6.toml` gave SIGNOFF FAIL with 28 checks passed in every mode, among them DRC, LVS,
-equivalence, the bench, IR drop (0.86%) and power (112 mW). It failed on one setup path, 0.160 ns
-short into the `s_axis_tready` flip-flop at the slow corner in func and bist, and on its figures not
-being recorded yet (both rows in `signoff/pending`). Every chain shifts in our simulation. The
-derivative is not signed off, and release 1.3 stays the current release.
+described in the specification's section Six-way derivative and in runs 19 to 24, with its
+layout picture in [runs/cfm6_routed.png](runs/cfm6_routed.png). Its RTL is frozen at 9b6bd34,
+and its outline (2,800.98 x 1,867.32 um) and taps are fixed and wait to join its locked limits.
+The first full pass (run 22) missed setup by 0.160 ns into the `s_axis_tready` flip-flop through
+hold delay cells. The second (run 24, `make signoff-6` at dd232e6), with the flow's repair keeping
+0.3 ns of setup, met setup (+0.355 ns) and hold (+0.058 ns) in every mode, and `signoff run
+signoff/cfm6.toml` gave SIGNOFF OPEN with 29 checks passed, among them DRC, LVS, equivalence, the
+bench, IR drop (0.70%) and power (112 mW). Only the record of its figures is open, which waits for
+the release (a row in `signoff/pending`), and every own step of `make signoff-6` passed. The
+memories' early clock is short at the fast corner for the grid macros, and no fault run injects
+into a table macro (design review rows 51 and 56). The derivative is not signed off, and release
+1.3 stays the current release.
 
 ## Documents
 
