@@ -274,9 +274,9 @@ handoff-6: final-6
 	$(G6) handoff HANDOFF=$(G6_BUILD)/handoff HANDOFF_PIN_ANTENNAS=1
 
 # Sign-off of the derivative: its build and views, signoff/cfm6.toml and the same checks as make
-# signoff, with the taps that its configuration holds until they join its locked limits
+# signoff, with the supply taps of its locked limits
 signoff-6:
-	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6.toml SIGNOFF_TAPS=signoff/cfm6.toml \
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6.toml SIGNOFF_TAPS=signoff/cfm6.limits.toml \
 	  SIGNOFF_BUILDS="source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk

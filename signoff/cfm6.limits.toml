@@ -1,7 +1,7 @@
 # Census flow matcher, six-way derivative at 125 MHz: limits from the
 # specification. The 125 MHz grade's clocks, modes and port budgets, with
-# WAYS = 6 and 14 macros. The outline, its die-area goal and the supply
-# taps are fixed at the derivative's RTL freeze and join these limits then
+# WAYS = 6 and 14 macros, on the outline and supply taps fixed at the
+# derivative's RTL freeze
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -20,6 +20,11 @@ ir_drop_pct = 1.6
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
+# The chip's TopMetal2 grid feeds each rail at five taps, on the block's
+# TopMetal1 straps nearest a quarter, three quarters and the middle of the
+# die; each VSS tap is on the strap 12 um east of its VDD tap
+sources.VDD = [["TopMetal1", 735.76, 466.83], ["TopMetal1", 2096.56, 466.83], ["TopMetal1", 1416.16, 933.66], ["TopMetal1", 735.76, 1400.49], ["TopMetal1", 2096.56, 1400.49]]
+sources.VSS = [["TopMetal1", 747.76, 466.83], ["TopMetal1", 2108.56, 466.83], ["TopMetal1", 1428.16, 933.66], ["TopMetal1", 747.76, 1400.49], ["TopMetal1", 2108.56, 1400.49]]
 
 # Metal1 to TopMetal1; TopMetal2 belongs to the chip's grid
 [routing]
@@ -113,3 +118,11 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline fixed at the derivative's RTL freeze: 3:2 at 52% utilization of
+# the placed area, spare cells included, gives a die of 2,800.98 by
+# 1,867.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 5229500
+max = 5231000

@@ -32,20 +32,6 @@ sdc = ["build/g6/source/constraints/cfm_shift.sdc"]
 name = "capture"
 sdc = ["build/g6/source/constraints/cfm_capture.sdc"]
 
-# The outline and the supply taps of the derivative, fixed at its RTL freeze from the placed area
-# (52% of a 3:2 core, spares included), until they join the locked limits. The chip's TopMetal2
-# grid feeds each rail at five taps, on the block's TopMetal1 straps nearest a quarter, three
-# quarters and the middle of the die; each VSS tap is on the strap 12 um east of its VDD tap.
-[power]
-sources.VDD = [["TopMetal1", 735.76, 466.83], ["TopMetal1", 2096.56, 466.83], ["TopMetal1", 1416.16, 933.66], ["TopMetal1", 735.76, 1400.49], ["TopMetal1", 2096.56, 1400.49]]
-sources.VSS = [["TopMetal1", 747.76, 466.83], ["TopMetal1", 2108.56, 466.83], ["TopMetal1", 1428.16, 933.66], ["TopMetal1", 747.76, 1400.49], ["TopMetal1", 2108.56, 1400.49]]
-
-# 2,800.98 by 1,867.32 um
-[[goal]]
-figure = "die_area_um2"
-min = 5229500
-max = 5231000
-
 [timing]
 max_fanout = 8
 max_slew_ns = 2.5074
