@@ -140,13 +140,16 @@ routed-picture: $(ROUTED_PICTURE_DEF)
 	cp $(FLOW_WORK)/routed_cells.png $(ROUTED_PICTURE_OUT)
 
 # Worst paths by class of one stage's database, for the run records:
-# make paths-by-class PATHS_STAGE=3_place PATHS_PARASITICS=placement (or 4_cts, 5_1_grt with global_routing)
+# make paths-by-class PATHS_STAGE=3_place PATHS_PARASITICS=placement (or 4_cts, 5_1_grt with global_routing,
+# or 6_final with spef and PATHS_SPEF_SLOW, PATHS_SPEF_FAST and a PATHS_NAME for the report)
 PATHS_STAGE ?= 3_place
 PATHS_PARASITICS ?= placement
+PATHS_NAME ?= $(PATHS_STAGE)
 
 paths-by-class:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/paths_by_class.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/paths_by_class.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_NAME) \
 	  PATHS_DB=$(FLOW_RESULTS)/$(PATHS_STAGE).odb PATHS_PARASITICS=$(PATHS_PARASITICS) \
-	  PATHS_OUT=$(FLOW_REPORTS)/paths_$(PATHS_STAGE).txt > $(FLOW_LOGS)/paths_$(PATHS_STAGE).run.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/paths_$(PATHS_STAGE).run.log; exit 1; }
-	sed -n '1,/^$$/p' $(FLOW_REPORTS)/paths_$(PATHS_STAGE).txt
+	  PATHS_SPEF_SLOW=$(PATHS_SPEF_SLOW) PATHS_SPEF_FAST=$(PATHS_SPEF_FAST) \
+	  PATHS_OUT=$(FLOW_REPORTS)/paths_$(PATHS_NAME).txt > $(FLOW_LOGS)/paths_$(PATHS_NAME).run.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/paths_$(PATHS_NAME).run.log; exit 1; }
+	sed -n '1,/^$$/p' $(FLOW_REPORTS)/paths_$(PATHS_NAME).txt
