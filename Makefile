@@ -236,7 +236,7 @@ G6_SOURCE := $(G6_BUILD)/source
 G6_PATCHES := $(METAL_PATCHES) $(sort $(wildcard cfm6/*.patch))
 G6_LAYOUT := $(G6_BUILD)/flow/results/ihp-sg13g2/cfm/base
 G6_FLOORPLAN_INPUTS := config.mk tracks.tcl layers.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl supplies.tcl \
-  spare_cells.tcl pins.tcl
+  spare_cells.tcl pins.tcl corner_rc.tcl
 G6 = $(MAKE) --no-print-directory -C $(G6_SOURCE) BUILD=$(G6_BUILD) THREADS=$(THREADS) \
   FLOORPLAN_INPUTS="$(addprefix $(G6_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6_SOURCE)/tools/flow_settings.tcl"
 
@@ -291,9 +291,11 @@ pictures-6:
 	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(G6_BUILD)/flow/results/final.def \
 	  ROUTED_PICTURE_OUT=runs/cfm6_routed.png
 
-# Worst paths by class of a stage: make paths-6 PATHS_STAGE=4_cts
+# Worst paths by class of a stage: make paths-6 PATHS_STAGE=4_cts, or the final layout on
+# extracted parasitics (PATHS_STAGE=6_final PATHS_PARASITICS=spef PATHS_SPEF_SLOW=... PATHS_SPEF_FAST=...)
 paths-6:
-	$(G6) paths-by-class PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS)
+	$(G6) paths-by-class PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_NAME=$(PATHS_NAME) \
+	  PATHS_SPEF_SLOW=$(PATHS_SPEF_SLOW) PATHS_SPEF_FAST=$(PATHS_SPEF_FAST)
 
 # Cases of the derivative's bench, written into its copy by the copy's own model at WAYS = 6 in place
 # of the released ones, and named in its design description. They are built, never committed. The

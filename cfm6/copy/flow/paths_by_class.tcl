@@ -1,6 +1,7 @@
 # Worst setup and hold paths of a stage's database, by class, at the slow corner for setup and
-# the fast corner for hold. PATHS_DB names the database, PATHS_PARASITICS is placement or
-# global_routing, PATHS_OUT the report. Before the tree the clocks are ideal; after it they are
+# the fast corner for hold. PATHS_DB names the database, PATHS_PARASITICS is placement,
+# global_routing or spef, PATHS_OUT the report. With spef, PATHS_SPEF_SLOW and PATHS_SPEF_FAST
+# name the extracted parasitics of each corner (the same file twice for the flow's own). Before the tree the clocks are ideal; after it they are
 # propagated, as the constraints set them once ::clock_tree_built is 1.
 
 define_corners slow fast
@@ -14,8 +15,13 @@ read_db $::env(PATHS_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -$::env(PATHS_PARASITICS)
+if {$::env(PATHS_PARASITICS) eq "spef"} {
+  read_spef -corner slow $::env(PATHS_SPEF_SLOW)
+  read_spef -corner fast $::env(PATHS_SPEF_FAST)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -$::env(PATHS_PARASITICS)
+}
 
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"]
 set grid_macros [get_cells u_core.u_grid.u_grid_sram*.u_macro]
