@@ -281,6 +281,17 @@ signoff-6:
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk
 
+# The interface comparison of abstracts must pass on the derivative's against release 1.3's, and
+# fail on copies of the derivative's with two pins swapped, a pin on another edge, another
+# direction or layer, a pin removed, and a pin it cannot read
+INTERFACE_REFERENCE ?= $(METAL_BUILD)/handoff/cfm.lef
+INTERFACE_ABSTRACT ?= $(G6_BUILD)/handoff/cfm.lef
+
+.PHONY: abstract-interface-selftest
+
+abstract-interface-selftest:
+	python3 scripts/abstract_interface_selftest.py $(INTERFACE_REFERENCE) $(INTERFACE_ABSTRACT)
+
 # Chain description of the derivative's layout, committed with its generator
 scan-chains-6:
 	python3 scripts/chain_description.py $(G6_BUILD)/flow/results/final.def \

@@ -167,6 +167,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make source-6`, `make cases-6`, `make synth-6` | the six-way derivative: release 1.3's sources with the patches of `cfm6/` and its flow files in a copy in `build/g6/source`, its bench cases from the model at six ways, and its synthesis |
 | `make place-6`, `make global-route-6`, `make final-6`, `make handoff-6` | the derivative's layout through placement with its checks, through global route, to GDS, and its views in `build/g6/handoff/` |
 | `make signoff-6` | the derivative: its build and views, `signoff/cfm6.toml` and the same checks as `make signoff`, with its own floorplan check and the taps of its configuration |
+| `make abstract-interface-selftest` | the derivative's abstract against release 1.3's on pin names, directions, uses, layers, edges and order along each edge, with the outline, positions, supply shapes and antenna figures listed, then the same comparison on copies of the derivative's abstract with one fault each (each must fail) |
 | `make paths-6 PATHS_STAGE=stage`, `make scan-chains-6`, `make pictures-6` | the derivative's worst paths by class, and its chain description and layout picture, which are committed |
 
 `build/` holds every result and is never committed; it can be a link to a cache folder. Each
