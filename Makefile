@@ -74,6 +74,12 @@ signoff:
 	if [ -n "$(SIGNOFF_SAME_ABSTRACT)" ]; then \
 	  step "abstract as the other grade" python3 scripts/compare_abstracts.py $(SIGNOFF_SAME_ABSTRACT) $(HANDOFF)/cfm.lef; \
 	fi; \
+	if [ -n "$(SIGNOFF_SAME_INTERFACE)" ]; then \
+	  step "interface as release 1.3" python3 scripts/compare_abstracts.py --interface \
+	    $(SIGNOFF_SAME_INTERFACE) $(HANDOFF)/cfm.lef; \
+	  step "interface selftest" $(MAKE) --no-print-directory abstract-interface-selftest \
+	    INTERFACE_REFERENCE=$(SIGNOFF_SAME_INTERFACE) INTERFACE_ABSTRACT=$(HANDOFF)/cfm.lef; \
+	fi; \
 	for corner in $(SIGNOFF_CORNERS); do \
 	  step "parasitics, $${corner%%_*} corner" python3 scripts/compare_spef.py $(HANDOFF)/cfm_$${corner%%_*}.spef \
 	    $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/$$corner.spef; \
@@ -274,12 +280,14 @@ handoff-6: final-6
 	$(G6) handoff HANDOFF=$(G6_BUILD)/handoff HANDOFF_PIN_ANTENNAS=1
 
 # Sign-off of the derivative: its build and views, signoff/cfm6.toml and the same checks as make
-# signoff, with the supply taps of its locked limits
+# signoff, with the supply taps of its locked limits and its abstract's interface against release
+# 1.3's, whose views are built first
 signoff-6:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6.toml SIGNOFF_TAPS=signoff/cfm6.limits.toml \
-	  SIGNOFF_BUILDS="source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
+	  SIGNOFF_BUILDS="handoff-metal source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
-	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk
+	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk \
+	  SIGNOFF_SAME_INTERFACE=$(METAL_BUILD)/handoff/cfm.lef
 
 # The interface comparison of abstracts must pass on the derivative's against release 1.3's, and
 # fail on copies of the derivative's with two pins swapped, a pin on another edge, another
