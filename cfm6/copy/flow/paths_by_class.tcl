@@ -39,6 +39,8 @@ set classes [list \
     -to [get_cells -filter "is_sequential == true" u_core.u_occupancy.*]] \
   "west port inputs (s_axis)" [list -from [get_ports {s_axis_tdata* s_axis_tvalid}]] \
   "west port ready (s_axis_tready)" [list -to [get_ports s_axis_tready]] \
+  "ready flip-flop (its data input)" [list -to [get_pins -of_objects [get_cells u_core.u_intake.s_axis_tready*] \
+    -filter "direction == input && name == D"]] \
   "east port outputs (m_axis)" [list -to [get_ports {m_axis_tdata* m_axis_tvalid}]] \
   "east port ready (m_axis_tready)" [list -from [get_ports m_axis_tready]] \
   "BIST controller to the comparators and memories" [list -from [get_cells -filter "is_sequential == true" u_bist_ctrl.*]] \
@@ -75,6 +77,6 @@ foreach {name selection} $classes {
   puts $out "== $name"
   close $out
   report_checks {*}$selection -path_delay max -corner slow -format full_clock_expanded -digits 3 \
-    -fields {fanout cap} >> $::env(PATHS_OUT)
+    -fields {fanout cap slew} >> $::env(PATHS_OUT)
 }
 puts "paths by class: $::env(PATHS_OUT)"
