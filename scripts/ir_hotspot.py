@@ -55,6 +55,11 @@ def main():
         else:
             worst = max(places, key=lambda name: places[name][0])
             drop = places[worst][0]
+        log = open(f"{args.ir_folder}/{rail}.log").read()
+        reported = re.search(r"Worstcase IR drop: ([0-9.eE+-]+) V", log)
+        if not reported or abs(float(reported.group(1)) - drop) > 0.005 * float(reported.group(1)) + 1e-6:
+            raise SystemExit(f"{rail}: the voltages give {drop * 1000:.2f} mV where the log reports "
+                             f"{reported.group(1) if reported else 'no worst drop'}: unfinished or unread results")
         x, y = places[worst][1]
         nearest = min(math.dist((x, y), tap) for tap in taps)
         near = [(watts.get(name, 0.0), name) for name, (_, place) in places.items()
