@@ -26,17 +26,19 @@ SIM_ASSERTION_FAILED := ProcAssertFail|assertion failed|^ERROR:
 
 # One run: make sim TEST=workload
 sim: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
-	set -o pipefail; \
+	set -o pipefail -f; \
 	args="$$(grep -E -m1 -- '^\+test=$(TEST)( |$$)' $(SIM_DIR)/runs.txt || echo +test=$(TEST))"; \
 	poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args 2> $(SIM_DIR)/$(TEST).err | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 	! grep -Eq '$(SIM_ASSERTION_FAILED)' $(SIM_DIR)/$(TEST).log $(SIM_DIR)/$(TEST).err
 
-# Every run, each with its own log; the simulator's own messages go to NAME.err
+# Every run, each with its own log numbered by its line; the simulator's own messages go to
+# NN-NAME.err. Globbing is off, because instance names in the arguments hold brackets.
 sim-all: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
-	failed=0; \
+	set -f; failed=0; line=0; \
 	while read -r args; do \
-	  name=$$(echo "$$args" | sed -e 's/^+test=//' -e 's/ .*//'); \
+	  line=$$((line + 1)); \
+	  name=$$(printf '%02d-%s' $$line "$$(echo "$$args" | sed -e 's/^+test=//' -e 's/ .*//')"); \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_DIR)/files.f $(SIM_OPTIONS) $$args > $(SIM_DIR)/$$name.log 2> $(SIM_DIR)/$$name.err; \
 	  status=$$?; \
