@@ -50,6 +50,8 @@ SIGNOFF_DEF ?= $(FLOW_WORK)/results/final.def
 SIGNOFF_TAPS ?= signoff/cfm.limits.toml
 SIGNOFF_FLOORPLAN_CHECK ?= scripts/check_floorplan.py
 SIGNOFF_FLOW_CONFIG ?= flow/config.mk
+# --record writes the run's figures into runs/signoff.csv, for a release
+SIGNOFF_RECORD ?=
 
 signoff:
 	@status=0; results=""; \
@@ -62,7 +64,7 @@ signoff:
 	  if [ $$status -eq 0 ]; then step "build: $$target" $(MAKE) --no-print-directory $$target; \
 	  else results+="$$(printf '%-24s %s' "build: $$target" "FAIL (not run after a failed build)")"$$'\n'; fi; \
 	done; \
-	step "signoff run" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); \
+	step "signoff run" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
 	step "scan shift simulation" $(MAKE) --no-print-directory scan-sim; \
 	step "reset simulation" $(MAKE) --no-print-directory reset-sim; \
 	step "scan and reset selftest" $(MAKE) --no-print-directory dft-selftest; \

@@ -31,7 +31,9 @@ patches and scripts, made apart from them, which read the copy's files and the l
 checked the figures by arithmetic. One more of its findings, that the quarter taps were not the
 straps nearest their fractions of the die, was withdrawn once the straps' centre lines were read
 from the DEF, and row 54 did not hold on the layout. Row 59 was found by sign-off of the
-derivative's first full pass. The last column names the testbench run that must show the
+derivative's first full pass. Rows 60 to 66 come from the derivative's closure: the comparison of
+the flow's timing with sign-off's and the IR drop of run 25, the fault runs on the table macros and
+the third full pass (run 26). The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -473,12 +475,13 @@ RTL and on the final netlist.
      - Memories that tap the tree's root net, whose buffer then drives branches of about 2 mm, are
        early at the slow corner but hardly at the fast one, and the tree step bounds only the slow
        corner. In run 22 way 5 and the grid macros came 0.11 to 0.18 ns early at the fast corner;
-       in run 24 the grid macros came 0.06 and 0.08 ns late there. Hold repair makes up the rest at
-       their inputs.
+       in run 24 the grid macros came 0.06 and 0.08 ns late there.
      - medium
-     - None in the first two passes. For closure the tree step will leave the root net out, bound
-       the fast corner too, and bring a spine branch down to the lowest channel.
-     - none yet (the tree step's memory report shows both corners)
+     - The tree step leaves the tree's root net out of the taps, holds each memory within 0.15 to
+       1.5 ns at the fast corner beside 0.5 to 1.5 ns at the slow one, and a second spine runs
+       along the lowest channel to the memories there and the grid pair.
+     - the tree step's memory report, all 14 memories within both bounds, 0.72 to 0.96 ns early at
+       the slow corner and 0.20 to 0.35 ns at the fast one (run 26)
    * - 52
      - A memory that chooses its tap again could remove a spine buffer that is still in the
        spine's list, and the step would then use a destroyed net.
@@ -514,8 +517,10 @@ RTL and on the final netlist.
      - No fault run injects into a table macro, and none into the sixth way's (macros 5 and 11), so
        an indexing error in ``table_fail`` that the bench shares with the RTL would pass.
      - low
-     - None yet. Sign-off's twelve runs are taken, so such a run would stand outside sign-off.
-     - none
+     - Each ``bist_fault`` run runs the BIST a second time with the fault in way 5's set A macro
+       (macro 5) or set B macro (macro 11), and the testbench requires exactly that macro's fail
+       bit from its own mapping. RTL with the two bits swapped fails both runs.
+     - ``bist_fault`` on the RTL and both netlists (sign-off's bench and gate-level runs, run 26)
    * - 57
      - The specification named a chain description of the derivative that no rule wrote.
      - low
@@ -537,3 +542,55 @@ RTL and on the final netlist.
      - The flow's repair keeps 0.3 ns of setup, which its hold repair keeps too, so the hold delay
        goes on the branches to the late-clocked registers.
      - sign-off's slack check in func and bist (run 22 fails it, run 24 passes with +0.355 ns)
+   * - 60
+     - The flow's estimates and its final extraction are nominal at every corner, while sign-off
+       extracts the slow corner with 12% more capacitance and the fast one with 12% less. On long
+       wires the flow's slow-corner setup read up to 0.5 ns above sign-off's. This is the cause of
+       row 59: on run 22's layout the ready path read +0.111 ns on the flow's extraction, -0.182 ns
+       on the same extraction scaled and -0.160 ns on sign-off's.
+     - high
+     - The derivative's flow gives its estimates sign-off's capacitance at each corner
+       (``flow/corner_rc.tcl``), and repair keeps 0.15 ns of setup in place of 0.3 ns, for the
+       0.10 ns that remains between the scaled extraction and sign-off's.
+     - sign-off's slack check in every mode (run 26), the comparison by class (run 25)
+   * - 61
+     - The worst static drop of the derivative is a large clock tree buffer in the column gap,
+       whose rows are fed only through the via stacks of the gap's straps. It moved from 0.80% in
+       run 22 to 0.66% in run 24 and 0.62% in run 26 with the buffers the tree put there.
+     - low
+     - The release figure is taken from the release layout, which rebuilds byte for byte and
+       gives the same figure. The gap is not closed to clock buffers, since the 1.6% limit leaves
+       room for one of twice the power.
+     - sign-off's IR check (runs 25 and 26), ``scripts/ir_hotspot.py``
+   * - 62
+     - No run showed that a BIST start clears the fail bits: RTL whose start left them set passed
+       every run.
+     - medium
+     - The second BIST of each ``bist_fault`` run follows the first without a reset, so a fail bit
+       left from the first fails it.
+     - ``bist_fault`` (sign-off's bench and gate-level runs, run 26)
+   * - 63
+     - Only way 5 of each table set gets a fault, so an indexing error among ways 0 to 4 that the
+       testbench shared with the RTL would pass.
+     - low
+     - None. Sign-off's twelve runs are taken.
+     - none
+   * - 64
+     - ``make sim-all`` named each log after its test, so the second ``bist_fault`` run overwrote
+       the first's log, and the shell globbed the bracketed instance names of the fault runs.
+     - low
+     - The logs are numbered by run line, and globbing is off in the run rules.
+     - ``make sim-all`` on the derivative's copy (12 logs, run 26's sources)
+   * - 65
+     - With the fast corner's capacitance at 0.88, hold repair put 41 cells into the logic cones of
+       the memories' inputs, where run 24 had none. The flow's hold uncertainty on the memory clock
+       pins (0.15 ns) is stricter than sign-off's.
+     - low
+     - Kept. The total of hold cells fell from 1,595 to 847.
+     - ``scripts/memory_hold_cells.py`` on the routed DEFs of runs 24 and 26
+   * - 66
+     - The IR hot-spot script read a results file that was still being written and gave 1.19% for
+       0.86% without an error.
+     - low
+     - It stops unless the voltages give the worst drop that the rail's log reports.
+     - the script on a cut results file (fails) and on runs 25 and 26 (passes)

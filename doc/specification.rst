@@ -1241,6 +1241,26 @@ generated into the derivative's copy by ``make source-6``, because the project's
 those of the locked testbench. The ``hazards`` case fills one bucket with eight signatures back to
 back, so the seventh and eighth are dropped and counted as overflows.
 
+Each of the two ``bist_fault`` runs runs the BIST twice, with the fault in another macro each time.
+``+sram_fault`` takes a list of names, one for each BIST run, and each SRAM model counts the BIST
+runs on its own ``A_BIST_EN``, so it needs no signal from outside. The first run puts a stuck-at-1
+bit into grid macro 1 and then into way 5's set A macro, the second a stuck-at-0 bit into grid
+macro 0 and then into way 5's set B macro. The testbench works out each macro's number from the
+mapping above (set A way w is macro w, set B way w is macro 6 + w, the grid macros 12 and 13) and
+requires BIST_STATUS to read done with exactly that macro's fail bit, so the runs print
+
+.. code-block:: text
+
+   note: fault in u_grid_sram1: macro 13 failed alone (BIST_STATUS bit 15)
+   note: fault in g_way[5].u_way.u_sram_a: macro 5 failed alone (BIST_STATUS bit 7)
+   note: fault in u_grid_sram0: macro 12 failed alone (BIST_STATUS bit 14)
+   note: fault in g_way[5].u_way.u_sram_b: macro 11 failed alone (BIST_STATUS bit 13)
+
+No reset comes between the two BIST runs, so the second also shows that a BIST start clears the
+fail bits. RTL with the fail bits of macros 5 and 11 swapped fails both runs, and so does RTL whose
+BIST start leaves the fail bits set, which no run caught before (design review row 56). Ways 0 to 4
+of the table get no fault.
+
 Size
 ----
 
