@@ -162,6 +162,131 @@ masks for those five layers alone.
    * - ``cfm_*.sdc``
      - the same as release 1.2's
 
+Six-way derivative (release 2.0)
+================================
+
+Release 2.0 is a derivative of release 1.3 with six ways and 14 macros, for a chip that sees about
+a quarter more salient pixels a frame (specification, Six-way derivative). It keeps release 1.3's
+function, the 125 MHz grade's clocks and port budgets, the four modes, latency 7 and one signature
+a cycle, and has the same ports on the same edges in the same order. It is a layout of its own, so
+the chip gives it a slot of its own: its outline, pin positions and taps differ from release 1.3's.
+Its views come from ``make handoff-6`` (in ``build/g6/handoff/``): ``cfm.gds``, ``cfm.lef``,
+``cfm.v``, Liberty and SPEF at the slow, typical and fast corners (each Liberty written in a session
+of its own), and the SDC of each mode. Figures come from run 26, the release layout.
+
+The block is 2,800.98 by 1,867.32 um with its origin at the lower left corner (0, 0), routed on
+Metal1 to Metal5 with its supply straps on TopMetal1. Nothing of the block is on TopMetal2. It
+holds 37,658 standard cells as placed, 4,260 of them spares, and 14 macros.
+
+.. list-table:: Pins of the derivative by interface (positions along the edge, in um)
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - interface
+     - edge
+     - pins
+     - position
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``, ``core_clk``, ``core_rst_n``
+     - west
+     - 68
+     - y from 812.70 to 1,051.26, ``core_clk`` at 933.66 (mid-height)
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``
+     - east
+     - 66
+     - y from 822.78 to 1,041.18, ``m_axis_tready`` at 933.66
+   * - ``por_n``, TAP (``tap_*``)
+     - south
+     - 5
+     - x from 30.24 to 53.28
+   * - APB (``apb_*``)
+     - south
+     - 85
+     - x from 64.80 to 383.52
+   * - scan (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)
+     - south
+     - 18
+     - x from 391.20 to 456.48
+
+``scripts/compare_abstracts.py --interface`` (a step of ``make signoff-6``) holds the derivative's
+abstract to release 1.3's on pin names, directions, uses, layers, edges and the order along each
+edge, and lists what differs by design: the outline (2,596.86 by 1,731.24 um in release 1.3), the
+west and east pins 68.04 um higher (half the added height), the south pins at the same x, 37 supply
+strap shapes per rail against 34, and the antenna figures of the derivative's own routes (86 pins
+with other gate or diffusion areas). The chip runs its antenna check with the derivative's
+abstract.
+
+.. list-table:: Supply taps of the derivative on TopMetal1 (x, y in um)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - tap
+     - VDD
+     - VSS
+   * - (W/4, H/4)
+     - 735.76, 466.83
+     - 747.76, 466.83
+   * - (3W/4, H/4)
+     - 2,096.56, 466.83
+     - 2,108.56, 466.83
+   * - (W/2, H/2)
+     - 1,416.16, 933.66
+     - 1,428.16, 933.66
+   * - (W/4, 3H/4)
+     - 735.76, 1,400.49
+     - 747.76, 1,400.49
+   * - (3W/4, 3H/4)
+     - 2,096.56, 1,400.49
+     - 2,108.56, 1,400.49
+
+The straps are 8 um wide on a 75.6 um pitch as in release 1.3, with a pair over the column gap
+between the two macro columns. Fed at these taps alone, the block drops 0.62% on VDD and 0.65% on
+VSS at BIST power, 112.2 mW with 95.8 mW of it in the macros (sign-off's figures at the typical
+corner, the macros' power from their Liberty models, an estimate). The worst node is a clock tree
+buffer in the column gap, so the figure is the release layout's own.
+
+.. list-table:: Macros of the derivative (lower left corners in um; 10 um halo where a macro faces logic)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macros
+     - x
+     - y
+   * - ways 0, 2, 4, set A and set B (512x64)
+     - 460.32
+     - 1,664.64, 1,243.76, 1,048.42, 627.55, 432.21, 11.34
+   * - ways 1, 3, 5, set A and set B (512x64)
+     - 1,305.12
+     - the same six rows
+   * - grid macros 0 and 1 (512x32)
+     - 2,374.08
+     - 432.21 and 11.34
+
+Every macro lies inside the block, 784.48 or 236.8 by 191.34 um, and is covered by the block's own
+TopMetal1 straps. The chip routes over the block on TopMetal2 only.
+
+The port budgets are those of the 125 MHz grade in ns: 5.53 ns before the west port, counted from
+the ``core_clk`` pin, and 3.83 ns after the east port each way, counted from the mean clock arrival
+at the port registers. The intake registers and the ``s_axis_tready`` flip-flop hang on an early
+branch of the core clock straight from the pin. The ready flip-flop stands beside its output
+buffer at the west edge, its clock arrives 0.57 ns after the pin at the slow corner, and ready
+leaves the block at 1.17 ns, 1.06 ns inside its 2.47 ns (sign-off's output setup item, run 26).
+The memories take their clock 0.72 to 0.96 ns before their own leaves at the slow corner and 0.20
+to 0.35 ns at the fast one, from the tree and from two spines of their own, which changes nothing
+outside the block.
+
+BIST_STATUS is 16 bits long, read through the TAP instruction BIST_STATUS (code 0101) as in
+release 1.3: bit 0 done, bit 1 running, bits 2 to 7 the fail bits of set A ways 0 to 5 (macros 0
+to 5), bits 8 to 13 those of set B ways 0 to 5 (macros 6 to 11) and bits 14 and 15 those of grid
+macros 0 and 1 (macros 12 and 13). A passing BIST reads done alone. The BIST takes 5,640 cycles,
+45.1 us at 125 MHz, and passes on the final netlist at 8.0 ns, and the fault runs report macros
+13, 5, 12 and 11 each alone (sign-off's gate-level runs, run 26).
+
+Scan has 8 chains of 776 to 777 flip-flops with 2 lockup latches, listed in the scan chain
+description of the six-way derivative (``doc/scan_chains_6.rst``). The 213 spare sets (4,260
+cells) are those of release 1.3, placed by the derivative's flow before global placement so that
+every row site has a set within 141 um. They are outside the chains, and a later fix uses them as
+release 1.3's fix did.
+
 Supplies and taps
 =================
 

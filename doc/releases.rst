@@ -2,9 +2,10 @@
 Releases
 ========
 
-The block has had four releases, each built on the one before. Releases 1.0 and 1.1 run at
-117.5 MHz, and releases 1.2 and 1.3 at 125 MHz. Release 1.3 is the current one, and the README
-gives its figures and status. Releases 1.0 to 1.2 are unchanged by it.
+The five-way block has had four releases, each built on the one before. Releases 1.0 and 1.1 run at
+117.5 MHz, and releases 1.2 and 1.3 at 125 MHz. Release 1.3 is the current release of the five-way
+block, and release 2.0, the six-way derivative, stands beside it. The README gives the figures of
+both. Releases 1.0 to 1.2 are unchanged by either.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,11 @@ gives its figures and status. Releases 1.0 to 1.2 are unchanged by it.
      - 125 MHz
      - runs 16 and 17
      - spare cells on release 1.2's layout, and the idle-cycle fix made on them in metal only
+   * - 2.0
+     - see the README, ``v2.0``
+     - 125 MHz
+     - run 26
+     - the six-way derivative, a layout of its own with 14 macros
 
 Release 1.1
 ===========
@@ -88,3 +94,101 @@ but the last three rows below.
    * - idle cycle around ``A_BIST_EN``
      - broken by a core reset during the BIST (44 model errors in the ``resets`` run with release
        1.3's bench patch)
+
+Release 1.3 status
+==================
+
+The README's table gives release 1.3's figures. This is the full account of what its sign-off
+closed and what it left open, as it stood at the release.
+
+Closed for release 1.3 on the layouts of runs 16 and 17. The base: ``signoff run
+signoff/cfm125_spares.toml`` gave SIGNOFF PASS (30 checks, the record option writing its
+figures), with the frozen check against release 1.2's routed DEF keeping ports, pins, pin order,
+outline, placement and clock tree (3,580 cells added, none removed, resized or moved), and the
+project's own check that every one of release 1.2's 31,609 nets keeps its pins and wiring. Release
+1.3: ``make signoff-metal`` gave SIGNOFF PASS (31 checks, the record check among them), with the frozen check against the
+base keeping base layers, ports, pins, pin order, outline and every layer from Via3 up (40 nets
+changed, no cell added, moved, resized or removed), equivalence with the resynthesized fixed RTL
+and with the RTL, setup and hold in the four modes at three corners, every testbench run of
+release 1.1 with the directed reset cases on the RTL and on both netlists, and BIST on the final
+netlist at 125 MHz. The project's own checks passed on both layouts: the scan shift simulation
+through all 8 chains, the reset simulation, their self-tests, the floorplan check with the spare
+types, spread and utilization, the supply taps and ports of the views, the abstract against
+release 1.1's, the hand-off parasitics and the timing of the hand-off views, and for release 1.3
+the layer-by-layer comparison of its GDS with the base's, which lists only the five allowed masks
+(and fails on a GDS with one moved cell). The design review of release 1.3 is in rows 28 to 45 of
+the design review (```doc/design_review.rst````).
+
+Open:
+
+- Releases 1.0, 1.1 and 1.2 carry the idle-cycle miss around ``A_BIST_EN`` on a core reset during
+  the BIST; release 1.3 closes it for every case that the ``resets`` run tries. Its reset cases leave
+  out the last march operation, PAUSE_AFTER, DISABLE and a reset in the clock's high phase.
+- Release 1.3's held copy of ``bist_en`` is a spare flip-flop outside the scan chains, against full
+  scan; ``scan_mode`` takes it out of ``A_BIST_EN``, so the test loses only its own 14 stuck-at faults.
+  The unused spares' faults (about 17,000) are not counted.
+- The spares leave holes where released Metal2 left no clean row space: 1% of the row sites, in
+  the column gap between the macro columns and at the macros' pins, have no set within 150 um
+  (worst 276 um).
+- The sign-off command's figure of rerouted nets counts new nets, so the base's goal is its 1,432
+  new tie nets, and the project's own comparison of every released net stands for "none
+  rerouted" (a ``tool:`` row in ``signoff/pending``).
+- The kit's extra DRC rule sets are left out of every sign-off configuration, as the command does
+  for a release of over 10,000 cells; they did not finish in 226 and 301 minutes on releases 1.0
+  and 1.1 and were not run on the later GDS. The density rules were not run: the block has no
+  metal fill.
+- Four mutants survive sign-off's draw within its bars, the same four in every release.
+- The power, IR drop and the timing at the memory pins rest on the SRAM Liberty models.
+- Margins are thin: setup +0.186 ns and hold +0.052 ns in releases 1.2 and 1.3.
+- ``make signoff`` and ``make eco-signoff`` were not run end to end again in this release. A clean
+  checkout of 692bbbb rebuilt the DEFs of releases 1.0, 1.1 and 1.2, the base and release 1.3
+  byte for byte, and ``make signoff-125`` passed every step on it with SIGNOFF PASS (run 18).
+
+Each of these stands in ``signoff/pending` with its figure, as a row of the project's own that no
+sign-off check reads.
+
+Commands of the earlier releases
+================================
+
+These rules build and sign off releases 1.0 to 1.3 and are kept so that they rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - what it does
+   * - ``make handoff-timing``
+     - each mode SDC timed at each corner on the hand-off netlist and SPEF, and the worst setup and hold slacks compared with the sign-off report (within 20 ps); ``HANDOFF`` and ``SIGNOFF_REPORT`` name another release's views and report
+   * - ``make signoff``
+     - release 1.0: synthesis, the layout to GDS and the views, the sign-off command, the scan shift and reset simulations with their self-tests, the floorplan check, the supply taps and ports of the views, the hand-off parasitics and the timing of the hand-off views
+   * - ``make eco-source``, ``make eco-synth``
+     - release 1.1: the patches of ``eco/`` applied to a copy in ``build/eco/source``, and its synthesis
+   * - ``make eco-layout``, ``make eco-handoff``
+     - the change on a copy of release 1.0's routed database, its GDS, and its hand-off views in ``build/eco/handoff/``
+   * - ``make eco-signoff``
+     - release 1.1: the release 1.0 build, the change, its views, ``signoff/cfm_eco.toml`` and the same checks as ``make signoff`` on the changed layout
+   * - ``make eco-cases``
+     - the alias case in ``tests/cases/`` again, from the patched model
+   * - ``make source-125``, ``make synth-125``
+     - the 125 MHz grade: release 1.0's sources with the patches of ``eco/`` and ``cfm125/`` in a copy in ``build/g125/source``, and its synthesis
+   * - ``make place-125``, ``make final-125``, ``make handoff-125``
+     - the grade's layout through placement with its checks, to GDS, and its hand-off views in ``build/g125/handoff/``
+   * - ``make handoff-timing-125``
+     - the grade's written SDCs timed on its hand-off netlist and SPEF against its sign-off report
+   * - ``make paths-125 PATHS_STAGE=stage``
+     - the worst setup and hold path of each path class of one of the grade's stages
+   * - ``make signoff-125``
+     - the grade: the builds of release 1.0 and 1.1 that its frozen check and abstract comparison start from, its own build and views, ``signoff/cfm125.toml`` and the same checks as ``make signoff``, with its abstract compared with release 1.1's
+   * - ``make scan-chains-125``, ``make pictures-125``
+     - the grade's chain description and README picture, which are committed
+   * - ``make spares-layout``
+     - release 1.3's base: the spare sets placed on a copy of the grade's routed layout, their tie nets routed on Metal1 and Metal2, the final report and GDS in ``build/spares/``
+   * - ``make source-metal``, ``make synth-metal``
+     - release 1.3: the grade's sources with the patches of ``metal/`` in a copy in ``build/metal/source``, and its synthesis
+   * - ``make metal-layout``
+     - the fix on a copy of the base's routed layout, only the changed nets routed on Metal1 to Metal3, its final report and GDS in ``build/metal/``
+   * - ``make signoff-spares``
+     - the base: the builds it starts from, its views, ``signoff/cfm125_spares.toml``, the same checks as ``make signoff``, and every released net held to release 1.2's
+   * - ``make masks-selftest``, ``make pictures-metal``
+     - the mask comparison on the base with one cell moved (it must fail), and the README's pictures of release 1.3, which are committed

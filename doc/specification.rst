@@ -1159,7 +1159,7 @@ Its sources are release 1.3's (release 1.0's with the patches in ``eco/``, ``cfm
 scripts are not touched (design review row 46). The sign-off configuration is
 ``signoff/cfm6.toml`` with the locked ``signoff/cfm6.limits.toml``, and the make targets end in
 ``-6`` (``make place-6``, ``make final-6``, ``make signoff-6``). The release is 2.0, tagged
-``v2.0`` once it is closed.
+``v2.0``, and its figures come from run 26.
 
 Density
 -------
@@ -1296,10 +1296,15 @@ under Spare cells below. The cell ceiling of the limits (72,000) is twice the pl
      - 33,523
      - 4,260
      - 753,172
+   * - routed, estimates at sign-off's corners, 0.15 ns kept (run 26, the release)
+     - 33,398
+     - 4,260
+     - 750,409
 
 The first routed layout held 32,568 logic cells, within 0.2% of the plan's 32,500. The second,
-whose repair keeps 0.3 ns of setup (see RTL freeze below), holds 33,523, 3.1% over the plan, and
-fills 52.9% of the core with the macros. The macros take 12 x 150,102 + 2 x 79,720 = 1,960,669 um2 and the spare
+whose repair keeps 0.3 ns of setup (see RTL freeze below), holds 33,523, 3.1% over the plan. The
+release layout (run 26) holds 33,398, 2.8% over the plan, and fills 52.9% of the core with the
+macros. The macros take 12 x 150,102 + 2 x 79,720 = 1,960,669 um2 and the spare
 sets 53,300 um2.
 
 Floorplan
@@ -1415,10 +1420,42 @@ column in about half the tree's insertion delay. The tree step times each memory
 tree nets above its leaf and on the spine buffers within one step of it, and keeps the one nearest
 0.9 ns. The clock pin's own net is never a tap, because the chip's driver would carry the branch's
 wire and slow the whole tree. In run 22 every memory came 0.60 to 0.95 ns early at the slow corner
-and 0.11 to 0.46 ns at the fast one. In run 24, with another tree, they came 0.52 to 1.19 ns early
-at the slow corner, but the grid macros, which took the tree's root net, came 0.06 and 0.08 ns late
-at the fast one (design review row 51). Hold repair makes up the difference at their inputs, and
-for closure the step must bound the fast corner too.
+and 0.11 to 0.46 ns at the fast one. In run 24, with another tree, the grid macros took the tree's
+root net and came 0.06 and 0.08 ns late at the fast corner (design review row 51). The root net's
+buffer drives branches of about 2 mm, whose wire delay hardly scales between the corners, while the
+levels it skips are cell delay, which halves at the fast corner.
+
+The step therefore bounds both corners, and leaves the tree's root net out of the taps as it does
+the clock pin's own net. The fast corner's bounds follow from the same rules as the slow one's. The
+six-way placement with ideal clocks missed hold at the memory inputs by 0.32 ns at the fast corner
+(with the 0.15 ns of hold uncertainty on the memory clock pins), so clearing it and the 0.1 ns
+margin takes about 0.42 ns there. Below 0.15 ns hold repair would have more than about 0.3 ns to
+add at the memory inputs, as at the slow corner's lower bound, so that is the fast corner's lower
+bound. The memory inputs' setup is checked at the slow corner, and fast delays are about half the
+slow ones, so the fast corner's upper bound is the slow corner's 1.5 ns. Of the taps within both
+bounds the step keeps the one nearest 0.9 ns at the slow corner, and a memory outside either bound
+chooses again.
+
+A second spine runs along the lowest channel, at the height between the lowest memories' clock
+pins and those that face them, fed from the first spine's first buffer at the west edge. Without
+it, way 4's and way 5's memories and the grid pair lie about 600 um below the first spine, and the
+nets above their leaves reach them late. In run 26 every memory came 0.72 to 0.96 ns early at the
+slow corner and 0.20 to 0.35 ns at the fast one, and none took the root net. Way 2's set B and way
+4's set B macros took the lower spine.
+
+Parasitics in the flow
+----------------------
+
+Sign-off extracts the slow corner with 12% more wire capacitance than nominal and the fast corner
+with 12% less, with the resistance nominal. The flow's estimates and its own final extraction are
+nominal at both corners, so on long wires its slow-corner setup read up to 0.5 ns more than
+sign-off's. That gap made the first pass's miss: the path into the ready flip-flop read +0.111 ns
+in the flow and -0.160 ns at sign-off, and its capacitance scaled as sign-off's gives -0.182 ns
+(run 25). The derivative's flow therefore gives its estimates sign-off's capacitance at each
+corner, so that repair works on sign-off's corners. The flow's own extraction, scaled likewise,
+then stays within 0.10 ns of sign-off on the worst setup path of every class, and repair keeps
+0.15 ns of setup for that. Hold repair keeps the same setup margin on the paths it lengthens. In
+the release layout setup is met by +0.898 ns and hold by +0.017 ns at sign-off (run 26).
 
 Spare cells
 -----------
@@ -1444,10 +1481,14 @@ Test
 
 Eight chains within 2% of each other hold every flip-flop but the spares, the held copy of
 ``bist_en`` among them, with lockup latches where a chain crosses from one clock to the next
-(8 chains of 776 to 777 flip-flops and 2 lockup latches in runs 22 and 24, every one shifting in
+(8 chains of 776 to 777 flip-flops and 2 lockup latches in runs 22, 24 and 26, every one shifting in
 the scan shift simulation). IR drop is judged at BIST power on all 14 macros at 125 MHz, at the
-five taps per rail above. Run 24 measured 112.4 mW at that workload, 95.8 mW of it in the macros,
-and a static drop of 0.66% on VDD and 0.70% on VSS.
+five taps per rail above. The release layout (run 26) draws 112.2 mW at that workload, 95.8 mW of
+it in the macros, with a static drop of 0.62% on VDD and 0.65% on VSS. The worst node is a large
+clock tree buffer that the tree puts in the column gap, whose rows are fed only through the via
+stacks of the gap's straps: a gap row without one drops about 3.4 mV, and such a buffer adds 4 to
+6 mV. The figure therefore moves between layouts (0.80% in run 22, 0.66% in run 24) and repeats
+exactly on a given one (run 25).
 
 RTL freeze
 ----------
@@ -1457,13 +1498,14 @@ The derivative's RTL is frozen as it stands at commit 9b6bd34, release 1.3's RTL
 8.0 ns at placement with ideal clocks, the grid's read address across the block with 2.80 ns to
 spare (run 20). At sign-off of the first pass one path missed setup, into the ready flip-flop by
 0.160 ns, through hold delay cells that repair put on logic that it shares with late-clocked
-registers (design review row 59, run 22). That was a matter of where the layout puts hold delay.
-With the flow's repair keeping 0.3 ns of setup, which its hold repair keeps too, the second pass
-met setup by +0.355 ns and hold by +0.058 ns in every mode at sign-off (run 24). From now on an RTL
-change of the derivative needs a reason from a report, a review or a failing test.
+registers (design review row 59, run 22). Its cause lay in the layout's parasitics, not in the
+RTL (Parasitics in the flow, above). The second pass met timing with 0.3 ns of setup kept in repair
+(run 24), and the release layout with the flow's estimates at sign-off's corners and 0.15 ns kept
+(run 26). No RTL change was made after the freeze, and any change of the derivative's RTL needs a
+reason from a report, a review or a failing test.
 
 The outline is fixed with the freeze, from the placed area as described under Floorplan above, and
-joins the locked limits with the taps.
+stands in the locked limits with the taps.
 
 .. list-table::
    :header-rows: 1

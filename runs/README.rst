@@ -237,10 +237,31 @@ step.
      - 0
      - 52.9%
      - `six-way second pass <21-six-way-second-pass.rst>`_
+   * - 25
+     - run 22's layout rebuilt from 511fe3b, sign-off's slack and IR checks, the flow's timing on
+       three sets of parasitics
+     - -0.160 (sign-off, as run 22)
+     - -0.160
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 52.7%
+     - `the flow against sign-off <22-flow-against-signoff.rst>`_
+   * - 26
+     - six-way derivative, third full pass with the estimates at sign-off's corners, the release
+       layout, ``make signoff-6`` and with the record option
+     - 0 (+0.898, sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 0
+     - 0
+     - 52.9%
+     - `six-way third pass <23-six-way-third-pass.rst>`_
 
-The six-way derivative's figures in the README and the specification come from runs 19 to 24 and
-are not signed off. Run 22 failed on one setup path, and run 24 met timing in every mode with its
-figures not yet recorded, so nothing of the derivative is written to ``signoff.csv`` yet.
+Release 2.0, the six-way derivative, takes its figures from run 26. ``make signoff-6
+SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6`` in ``signoff.csv`` on its layout (that run's
+log was lost when the machine stopped). Its sign-off is run 27, from a clean checkout of the release
+commit. Runs 19 to 25 led up to it and are not signed off.
 
 The README's figures of release 1.3 come from run 17, ``make signoff-metal``, and those of its
 base from run 16, ``signoff run signoff/cfm125_spares.toml`` with the record option and ``make

@@ -71,6 +71,24 @@ cfm125_spares,setup_slack_ns,0.185939
 cfm125_spares,synth_cells,21961
 cfm125_spares,timed_endpoints,69176
 cfm125_spares,wire_length_um,2.51601e+06
+cfm6,bench_bist_cycles,5640
+cfm6,bench_bist_end_ns,50222
+cfm6,bench_bist_start_ns,5102
+cfm6,bench_latency_cycles,7
+cfm6,bench_signatures_per_kcycle,998
+cfm6,cell_area_um2,750409
+cfm6,core_area_um2,5.12928e+06
+cfm6,die_area_um2,5.23033e+06
+cfm6,excepted_endpoints,1788
+cfm6,exceptions,23
+cfm6,hold_slack_ns,0.017045
+cfm6,max_delays_ns,68
+cfm6,period_ns,8
+cfm6,power_mw,112.175
+cfm6,setup_slack_ns,0.898047
+cfm6,synth_cells,23248
+cfm6,timed_endpoints,71648
+cfm6,wire_length_um,2.85932e+06
 cfm_eco,bench_bist_cycles,5640
 cfm_eco,bench_bist_end_ns,53424
 cfm_eco,bench_bist_start_ns,5427
