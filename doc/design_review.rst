@@ -541,7 +541,8 @@ RTL and on the final netlist.
      - high
      - The flow's repair keeps 0.3 ns of setup, which its hold repair keeps too, so the hold delay
        goes on the branches to the late-clocked registers.
-     - sign-off's slack check in func and bist (run 22 fails it, run 24 passes with +0.355 ns)
+     - sign-off's slack check in func and bist (run 22 fails it, run 24 passes with +0.355 ns, and
+       run 26, with the margin of 0.15 ns that row 60 sizes, with +0.898 ns)
    * - 60
      - The flow's estimates and its final extraction are nominal at every corner, while sign-off
        extracts the slow corner with 12% more capacitance and the fast one with 12% less. On long
