@@ -37,9 +37,9 @@ both. Releases 1.0 to 1.2 are unchanged by either.
      - runs 16 and 17
      - spare cells on release 1.2's layout, and the idle-cycle fix made on them in metal only
    * - 2.0
-     - see the README, ``v2.0``
+     - 27ded2c, ``v2.0``
      - 125 MHz
-     - run 26
+     - runs 26 and 27
      - the six-way derivative, a layout of its own with 14 macros
 
 Release 1.1

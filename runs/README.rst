@@ -257,11 +257,22 @@ step.
      - 0
      - 52.9%
      - `six-way third pass <23-six-way-third-pass.rst>`_
+   * - 27
+     - release 2.0 and releases 1.0 to 1.3 from a clean checkout of the release commit, ``make
+       signoff-6``
+     - 0 (+0.898, sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 0
+     - 0
+     - 52.9%
+     - `clean checkout of release 2.0 <24-clean-checkout-2.0.rst>`_
 
 Release 2.0, the six-way derivative, takes its figures from run 26. ``make signoff-6
 SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6`` in ``signoff.csv`` on its layout (that run's
-log was lost when the machine stopped). Its sign-off is run 27, from a clean checkout of the release
-commit. Runs 19 to 25 led up to it and are not signed off.
+log was lost when the machine stopped). Its sign-off is run 27: ``make signoff-6`` from a clean
+checkout of the release commit 27ded2c rebuilt run 26's layout byte for byte and gave SIGNOFF PASS,
+its record check agreeing with those rows. Runs 19 to 25 led up to it and are not signed off.
 
 The README's figures of release 1.3 come from run 17, ``make signoff-metal``, and those of its
 base from run 16, ``signoff run signoff/cfm125_spares.toml`` with the record option and ``make

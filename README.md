@@ -15,7 +15,7 @@ file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149.1 TAP.
 
 | release | commit, tag | what it is | figures from |
 |---|---|---|---|
-| 2.0 | the commit tagged `v2.0` | the six-way derivative: `WAYS` = 6, 14 macros, at 125 MHz on an outline of its own (2,800.98 x 1,867.32 um), for a chip with about a quarter more salient pixels a frame | run 26 |
+| 2.0 | 27ded2c, `v2.0` | the six-way derivative: `WAYS` = 6, 14 macros, at 125 MHz on an outline of its own (2,800.98 x 1,867.32 um), for a chip with about a quarter more salient pixels a frame | runs 26 and 27 |
 | 1.3 | 05f2ba9, `v1.3` | the five-way block at 125 MHz (12 macros, 2,596.86 x 1,731.24 um) with spare cells and the BIST idle-cycle fix in metal only | runs 16 and 17 |
 
 Both are current, and neither replaces the other. Release 2.0 keeps release 1.3's function (with
@@ -39,20 +39,21 @@ run with its record in [runs/](runs/README.rst).
 | density | (release 2.0) 2,560 signatures a frame | 17.5% dropped by the even-spread formula | 9.6% dropped (`workload` run) |
 | size | about 33,000 (1.3) and 32,500 logic cells (2.0) planned | 34,363 cells, 3,580 spares | 37,658 cells, 4,260 spares, 52.9% |
 | DRC and LVS | clean, no waiver | clean (main rules and wells) | clean (main rules and wells) |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS | run 26: only the record open, then recorded; the release's sign-off is run 27 |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS | SIGNOFF PASS (run 27, clean checkout) |
 
 ## Status
 
-Closed for release 2.0 on the layout of run 26, whose sign-off left only the record open before its
-figures were written to `runs/signoff.csv`. The RTL is frozen at 9b6bd34 with no
+Closed for release 2.0 on the layout of run 26: `make signoff-6` from a clean checkout of the
+release commit 27ded2c (run 27) rebuilt that layout byte for byte and gave SIGNOFF PASS, with its
+record check agreeing with the figures in `runs/signoff.csv`. The RTL is frozen at 9b6bd34 with no
 change after it. Every own step of `make signoff-6` passed: the scan shift simulation through all 8
 chains, the reset simulation and their self-tests, the derivative's floorplan check (gap straps,
 spare spread), the taps on the abstract against the locked limits, the views' ports, the abstract's
 interface against release 1.3's, the hand-off parasitics and the timing of the hand-off views. Its
 memories are clocked early within bounds at both corners, the flow's estimates follow sign-off's
 extraction corners, which was the cause of the first pass's setup miss, and each fault run reports
-a table macro of way 5 by number (design review rows 51, 56, 59 and 60). `make signoff-6` from a clean checkout of the release
-commit, which signs off the release against those figures, is run 27.
+a table macro of way 5 by number (design review rows 51, 56, 59 and 60). The same clean checkout rebuilt releases 1.0, 1.1, 1.2,
+1.3's base and 1.3 to their recorded checksums. The figures here come from the commit 27ded2c.
 
 Closed for release 1.3 on the layouts of runs 16 and 17 (SIGNOFF PASS for the base and the fix),
 as [doc/releases.rst](doc/releases.rst) details.
