@@ -31,6 +31,8 @@ HANDOFF_CAP_UNIT.fast := 0.88
 -include tools/test.mk
 -include tools/handoff.mk
 -include tools/eco.mk
+-include tools/prev_reads.mk
+-include tools/power.mk
 
 # Continuous integration: function checks, flow through global placement, equivalence and early sign-off
 ci:
@@ -290,6 +292,90 @@ signoff-6:
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk \
 	  SIGNOFF_SAME_INTERFACE=$(METAL_BUILD)/handoff/cfm.lef
+
+# Six-way derivative with less power in operation (release 2.1): release 2.0's sources, patches and
+# flow files, then the patches of cfm6_power/ (reads of the previous set by the previous frame's
+# count) and its own flow files in cfm6_power/copy/, in a copy of its own that builds in build/g6p.
+# Release 2.0's targets and files are not touched. The bench is release 2.0's, locked.
+G6P_BUILD := $(BUILD)/g6p
+G6P_SOURCE := $(G6P_BUILD)/source
+G6P_PATCHES := $(G6_PATCHES) $(sort $(wildcard cfm6_power/*.patch))
+G6P_LAYOUT := $(G6P_BUILD)/flow/results/ihp-sg13g2/cfm/base
+G6P = $(MAKE) --no-print-directory -C $(G6P_SOURCE) BUILD=$(G6P_BUILD) THREADS=$(THREADS) \
+  FLOORPLAN_INPUTS="$(addprefix $(G6P_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6P_SOURCE)/tools/flow_settings.tcl"
+
+.PHONY: source-6p cases-6p synth-6p floorplan-6p place-6p global-route-6p final-6p handoff-6p signoff-6p \
+  scan-chains-6p paths-6p pictures-6p
+
+source-6p:
+	rm -rf $(G6P_BUILD)/staged
+	mkdir -p $(G6P_BUILD)/staged $(G6P_SOURCE)
+	cp -r $(ECO_COPY) $(G6P_BUILD)/staged/
+	for patch in $(G6P_PATCHES); do patch -p1 -s -d $(G6P_BUILD)/staged < $$patch || exit 1; done
+	cp -r cfm6/copy/. $(G6P_BUILD)/staged/
+	if [ -d cfm6_power/copy ]; then cp -r cfm6_power/copy/. $(G6P_BUILD)/staged/; fi
+	rsync -rlc --delete $(G6P_BUILD)/staged/ $(G6P_SOURCE)/
+	rm -rf $(G6P_BUILD)/staged
+	python3 scripts/eco_design.py $(G6P_SOURCE)/design.json --root $(patsubst $(ROOT)/%,%,$(G6P_SOURCE)) \
+	  --copy-flow --out $(G6P_BUILD)/design.json
+	$(MAKE) --no-print-directory cases-6p
+
+# The bench's cases at six ways, from the copy's own model, as for release 2.0
+cases-6p:
+	cd $(G6P_SOURCE) && python3 model/gen_cases.py --ways 6 --quiet --out tests/cases
+	python3 -c 'import json, sys; path, data = sys.argv[1:]; design = json.load(open(path)); \
+	  design["bench"]["data"] = [data]; open(path, "w").write(json.dumps(design, indent=2) + "\n")' \
+	  $(G6P_BUILD)/design.json $(patsubst $(ROOT)/%,%,$(G6P_SOURCE))/tests/cases
+
+synth-6p: source-6p
+	$(G6P) synth
+
+floorplan-6p: synth-6p
+	$(G6P) floorplan
+
+place-6p: synth-6p
+	$(G6P) place-check
+
+global-route-6p: synth-6p
+	$(G6P) global-route
+
+final-6p: synth-6p
+	$(G6P) final
+
+handoff-6p: final-6p
+	$(G6P) handoff HANDOFF=$(G6P_BUILD)/handoff HANDOFF_PIN_ANTENNAS=1
+
+# Sign-off of release 2.1: signoff/cfm6_power.toml and the same checks as make signoff, with the
+# supply taps of its locked limits and its abstract against release 2.0's (same outline, pins at the
+# same positions on the same layers), whose views are built first
+signoff-6p:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6_power.toml \
+	  SIGNOFF_TAPS=signoff/cfm6_power.limits.toml \
+	  SIGNOFF_BUILDS="handoff-6 source-6p synth-6p final-6p handoff-6p" SIGNOFF_DEF=$(G6P_BUILD)/flow/results/final.def \
+	  SCAN_LAYOUT=$(G6P_LAYOUT)/6_final DFT_WORK=$(G6P_BUILD)/dft HANDOFF=$(G6P_BUILD)/handoff \
+	  SIGNOFF_FLOORPLAN_CHECK=$(G6P_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6P_SOURCE)/flow/config.mk \
+	  SIGNOFF_SAME_ABSTRACT=$(G6_BUILD)/handoff/cfm.lef
+
+# Release 2.1's directed bench of the reads of the previous set runs with the bench runs of make
+# sim-all, on release 2.1's copy; its self-test runs it on release 2.0's copy and on release 2.1's
+# without the gate at S5. Only the project's root holds cfm6_power/, so the copies keep their sim-all.
+ifneq ($(wildcard cfm6_power/tb),)
+sim-all: sim-prev-reads
+sim-prev-reads: source-6p
+sim-prev-reads-selftest: source-6 source-6p
+endif
+
+scan-chains-6p:
+	python3 scripts/chain_description.py $(G6P_BUILD)/flow/results/final.def \
+	  --title "Scan chains of the six-way derivative, release 2.1" --out doc/scan_chains_6p.rst
+
+pictures-6p:
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(G6P_BUILD)/flow/results/final.def \
+	  ROUTED_PICTURE_OUT=runs/cfm6_power_routed.png
+
+paths-6p:
+	$(G6P) paths-by-class PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_NAME=$(PATHS_NAME) \
+	  PATHS_SPEF_SLOW=$(PATHS_SPEF_SLOW) PATHS_SPEF_FAST=$(PATHS_SPEF_FAST)
 
 # The interface comparison of abstracts must pass on the derivative's against release 1.3's, and
 # fail on copies of the derivative's with two pins swapped, a pin on another edge, another

@@ -54,6 +54,13 @@ step early make early DEF=build/flow/results/placed.def
 step six-source make source-6
 step six-function signoff run signoff/cfm6.toml --only lock,design,bench -j 8 --out build/ci/signoff-six-function
 
+# Release 2.1: its copy, the design and testbench checks of release 2.0's locked bench on it, and the
+# directed bench of the reads of the previous set with its self-test on the bad versions
+step power-source make source-6p
+step power-function signoff run signoff/cfm6_power.toml --only lock,design,bench -j 8 --out build/ci/signoff-power-function
+step prev-reads make sim-prev-reads
+step prev-reads-selftest make sim-prev-reads-selftest
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
