@@ -33,7 +33,10 @@ straps nearest their fractions of the die, was withdrawn once the straps' centre
 from the DEF, and row 54 did not hold on the layout. Row 59 was found by sign-off of the
 derivative's first full pass. Rows 60 to 66 come from the derivative's closure: the comparison of
 the flow's timing with sign-off's and the IR drop of run 25, the fault runs on the table macros and
-the third full pass (run 26). The last column names the testbench run that must show the
+the third full pass (run 26). Rows 67 to 71 are the findings of the review of the plan for
+release 2.1, which worked a core reset between two frames with the same number, the start from
+power-up, the area on the locked outline, the saving at dense scenes and the IR drop between
+layouts. The last column names the testbench run that must show the
 fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
 RTL and on the final netlist.
 
@@ -595,3 +598,49 @@ RTL and on the final netlist.
      - low
      - It stops unless the voltages give the worst drop that the rail's log reports.
      - the script on a cut results file (fails) and on runs 25 and 26 (passes)
+   * - 67
+     - A way that is not read keeps its macro output latch, which the sweep (writes only) does not
+       change. Before a core reset, frame 2 reads a high way of set B that holds an entry of tag 1;
+       after the reset frame 2 probes the same signature with a smaller previous count, the way is
+       not read, its read register still holds the old entry, whose tag equals the previous frame's
+       number again, and a conflict replaces the vector that release 2.0 gives.
+     - high
+     - The six read enables travel with the beat from S2 to S4 and gate ``candidate`` at S5, and a
+       way that was not read loads no read register.
+     - ``make sim-prev-reads`` (the stale-latch case, ways 3 and 5; fails on release 2.1 without
+       the gate, ``make sim-prev-reads-selftest``); the locked bench's ``resets`` and
+       ``resume_reset`` on the RTL and both netlists (run 30)
+   * - 68
+     - From power-up no read has reached the ways above the first counts, so the SRAM model's read
+       data is unknown; frame 2's first beat with a count of 3 compares X from ways 3 to 5, and
+       ``candidate``, the conflict counter and the FIFO push go X in every run that reaches frame 2.
+     - high
+     - The same gate as row 67.
+     - every run of the locked bench on the RTL and on the synthesized and final netlists from
+       random and all-ones start states (sign-off's bench and gatesim, run 30)
+   * - 69
+     - A second 3-bit array (1,536 scan flip-flops) takes placed utilization from 51.9% to about
+       54.7% on the locked outline, outside the floorplan check's 2-point band around 52%.
+     - high
+     - The previous frame keeps a 2-bit code per bucket (3, 4, 5 or 6 ways to read, rounded up),
+       1,024 flip-flops loaded from today's array as it clears; the frame-start beat takes its code
+       from today's array. Placed at 53.9% and
+       routed at 54.9% (run 30): the codes' decode and select add about half a point to the plan's
+       53.5%, and release 2.1's floorplan check plans 53.5% within 2 points.
+     - the floorplan check of release 2.1 (run 30); ``make sim-prev-reads`` (read count per beat)
+   * - 70
+     - The saving was estimated from the average bucket, but a returning signature lands in a
+       bucket that holds itself: 4.6 entries at 2,048 a frame and 5.1 at 2,560. At dense scenes the
+       reads save about 0.9 of six a beat, under the 10% target, which the bench's workload meets
+       only because its first frames read nothing and half its beats are random.
+     - medium
+     - Power is measured on the bench's sustained workload and on a dense stimulus of the
+       project's own (2,560 a frame, mostly returning); the target is stated on the bench's
+       workload with the dense figure beside it.
+     - the power measurement of releases 2.0 and 2.1 at three workloads (runs 29 and 31)
+   * - 71
+     - IR drop no worse than release 2.0 cannot be held: the same RTL and grid gave 0.80%, 0.66%
+       and 0.62% in release 2.0's three layouts, as the tree moves a large buffer in the column gap.
+     - low
+     - IR drop is held to the locked 1.6% per rail and reported with its worst instance.
+     - sign-off's IR check of release 2.1 (run 30)

@@ -287,6 +287,59 @@ cells) are those of release 1.3, placed by the derivative's flow before global p
 every row site has a set within 141 um. They are outside the chains, and a later fix uses them as
 release 1.3's fix did.
 
+Release 2.1: the six-way derivative with less power in operation
+================================================================
+
+Release 2.1 takes release 2.0's place in the chip with no change at the chip's level (specification,
+Power recovery on the six-way derivative). Its function, ports, pin names and positions on the same
+layers, outline, supply taps, clocks, port budgets, modes, latency and rate are release 2.0's.
+Its views come from ``make handoff-6p`` (in ``build/g6p/handoff/``): ``cfm.gds``, ``cfm.lef``,
+``cfm.v``, Liberty and SPEF at the slow, typical and fast corners (each Liberty written in a session
+of its own) and the SDC of each mode. Figures come from run 30, the release layout, and the power
+in operation from run 31.
+
+What changes for the chip:
+
+* Nothing at the abstract. ``scripts/compare_abstracts.py`` (a step of ``make signoff-6p``) finds
+  release 2.1's outline, pins, directions, uses and shapes equal to release 2.0's. Only the
+  antenna figures of its own routes differ (68 pins with other gate or diffusion areas), so the
+  chip runs its antenna check with release 2.1's abstract.
+* The supply taps and straps are release 2.0's, and the drop at BIST power, fed at the five taps
+  alone, is 0.60% on VDD and 0.67% on VSS (sign-off, run 30; release 2.0 0.62% and 0.65%), the
+  worst instance on both rails the clock buffer ``clkbuf_3_1_0_core_clk`` in the column gap.
+* Timing at the ports is within release 2.0's budgets (sign-off, every mode and corner): setup
+  +0.262 ns and hold +0.070 ns at worst inside the block.
+* The block holds 41,862 standard cells as placed, 4,260 of them spares, and the same 14 macros.
+  Scan has 8 chains of 908 flip-flops (``doc/scan_chains_6p.rst``).
+* BIST_STATUS, the TAP instructions and the BIST are release 2.0's. The BIST takes 5,640 cycles and
+  passes on the final netlist at 8.0 ns, and the fault runs report macros 13, 5, 12 and 11 each
+  alone (sign-off's gate-level runs, run 30).
+
+.. list-table:: Power of releases 2.0 and 2.1 at the typical corner, mW (runs 29 and 31)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - workload
+     - release 2.0
+     - release 2.1
+     - change
+   * - BIST, all 14 macros (sign-off's IR load)
+     - 112.25
+     - 113.46
+     - +1.1%
+   * - the bench's sustained workload, 2,048 signatures a frame
+     - 72.58
+     - 64.36
+     - -11.3%
+   * - dense stimulus, 2,560 a frame, about 80% returning
+     - 76.77
+     - 72.19
+     - -6.0%
+
+The macros' share of these figures comes from the SRAM Liberty models and is an estimate. The
+hand-off Liberty of both releases holds timing only, with no leakage or internal power, so the
+chip takes the block's power from this table.
+
 Supplies and taps
 =================
 

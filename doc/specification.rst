@@ -1158,8 +1158,8 @@ Its sources are release 1.3's (release 1.0's with the patches in ``eco/``, ``cfm
 ``cfm6/copy/``, in a copy that builds in ``build/g6``. The released floorplan, power grid and tree
 scripts are not touched (design review row 46). The sign-off configuration is
 ``signoff/cfm6.toml`` with the locked ``signoff/cfm6.limits.toml``, and the make targets end in
-``-6`` (``make place-6``, ``make final-6``, ``make signoff-6``). The release is 2.0, tagged
-``v2.0``, and its figures come from run 26.
+``-6`` (``make place-6``, ``make final-6``, ``make signoff-6``). The release is 2.0, commit
+27ded2c, and its figures come from run 26.
 
 Density
 -------
@@ -1522,6 +1522,255 @@ stands in the locked limits with the taps.
    * - supply taps
      - five per rail on TopMetal1, as listed under Supply taps above
 
+Power recovery on the six-way derivative (release 2.1)
+======================================================
+
+Release 2.0 meets setup by +0.898 ns at 8.0 ns and draws 112.2 mW at BIST, but in operation the
+matcher runs all the time, and each beat reads all six ways of the previous set. Release 2.1 is the
+same block for the same chip with less power in operation: the same function, ports, pin positions,
+outline, supply taps, clocks, port budgets, modes, latency (7) and rate (998 per 1,000) as release
+2.0, so that the chip takes it in release 2.0's place. Release 2.0 and every earlier release stay
+as they are and rebuild byte for byte.
+
+Its sources are release 2.0's with the patches of ``cfm6_power/`` (``reads.patch``, the RTL;
+``flow.patch``, its flow settings and floorplan check) and its own flow files in
+``cfm6_power/copy/``, in a copy that builds in ``build/g6p``. The sign-off configuration is
+``signoff/cfm6_power.toml`` with the locked ``signoff/cfm6_power.limits.toml`` (release 2.0's
+limits, die-area goal and taps, cell ceiling 79,000), and the make targets end in ``-6p``. The
+testbench is release 2.0's, locked, and every one of its runs passes unchanged on release 2.1's RTL,
+synthesized netlist and final netlist. The release's figures come from run 30.
+
+Power in operation
+------------------
+
+Power is taken as sign-off's power check takes it: the final netlist with its extracted
+parasitics at the typical corner in func mode, with activity from the locked testbench run on that
+netlist, and OpenROAD's power report (``make power-6``, ``make power-6p``). Three workloads are
+measured:
+
+* the BIST, from the bench's BIST start to its end (5,102 to 50,222 ns), sign-off's own window;
+* the bench's sustained ``workload`` run: its full-rate phase, four frames of 2,048 signatures
+  moving with the camera, beats 1 to 8,168 taken in 8,183 cycles (4,438 to 69,902 ns), the span
+  over which the bench measures its rate;
+* a dense stimulus of the project's own, since the testbench is locked: five frames of 2,560
+  signatures in which about 80% of the features come back from the previous frame within about
+  10 px, the rest new and random (``tests/cases/dense``, written by ``model/gen_dense.py`` from the
+  reference model and run by the locked bench as its density test, which passes on it with 10.2%
+  dropped), measured over frames 3 to 5 (45,438 to 106,998 ns), once both table sets and the grid
+  hold a previous frame.
+
+Each figure is split into the macros, the clock tree, the registers and the combinational logic
+(each its internal and switching power) and the leakage of every group, so that the five parts add
+up to the total. Every pin of the netlist has activity from the run. On release 2.0 the BIST
+reads 112.25 mW against sign-off's 112.17 mW; the macros, clock and combinational logic agree to
+0.001 mW, and the registers whose clock is gated through the BIST keep random start values, which
+differ between the two simulations.
+
+.. list-table:: Release 2.0's power in operation (run 29), mW and share
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - part
+     - BIST
+     - sustained workload
+     - dense stimulus
+   * - macros
+     - 95.76 (85.3%)
+     - 43.20 (59.5%)
+     - 46.04 (60.0%)
+   * - clock tree
+     - 7.21 (6.4%)
+     - 7.77 (10.7%)
+     - 7.81 (10.2%)
+   * - registers
+     - 6.42 (5.7%)
+     - 13.21 (18.2%)
+     - 13.88 (18.1%)
+   * - combinational logic
+     - 2.84 (2.5%)
+     - 8.39 (11.6%)
+     - 9.03 (11.8%)
+   * - leakage
+     - 0.015
+     - 0.015
+     - 0.015
+   * - total
+     - 112.25
+     - 72.58
+     - 76.77
+
+In operation the macros draw 60% of the total, 38.1 mW of it in the twelve table macros on the
+workload and 39.9 mW on the dense stimulus, and each beat reads six of them. The target of release
+2.1 is at least 10% less total power than release 2.0 on the bench's sustained workload, on the
+same measurement, with the saving on the dense stimulus stated beside it. Reading only the ways
+that the previous frame filled saves most on the workload, whose first frame reads nothing and half
+of whose beats are new; a returning signature at 2,560 a frame lands in a bucket that holds about
+5.1 entries, so on the dense stimulus the reads save less, about 7% by the plan's estimate (design
+review row 70).
+
+Reads of the previous set
+-------------------------
+
+Each beat of release 2.0 reads all six ways of the previous set, although the ways above the count
+that the previous frame reached in the beat's bucket hold entries of older frames, which the tag
+compare discards. Release 2.1 reads only the ways that the previous frame filled, rounded up.
+
+* Today's occupancy array (three bits a bucket, saturating at six) is unchanged.
+* Beside it, a previous-frame array keeps a 2-bit code per bucket, 1,024 flip-flops in four groups
+  of 128 buckets, each group behind a clock gate enabled by the counters' clear, so the free-running
+  tree reaches only four gates and the trees below them run only at a frame start and in a sweep. It loads from
+  today's array in the cycle in which that array clears at frame start. Code 0 reads ways 0 to 2
+  (a count of 0 to 3), code 1 ways 0 to 3, code 2 ways 0 to 4 and code 3 all six, so the count is
+  rounded up and never down. Reading more ways than the previous frame filled is harmless, since
+  those entries fail the tag compare as in release 2.0; reading fewer would lose matches.
+* The frame-start beat is in S1 in the clear cycle, so it takes its code from today's array, the
+  count its bucket reached in the frame that ends as it passes.
+* The code is selected by a copy of the S1 bucket register of its own, and the S2 registers raise
+  the macro select of the previous set only for the ways that the code gives. The current set's
+  write and the retire and sweep writes are unchanged.
+* The six read enables travel with the beat from S2 to S4 (``s3_read_ways``, ``s4_read_ways``). In
+  S3 a way that was not read loads no read register, and the S5 compare register takes
+  ``candidate`` only for a way that was read. Nothing relies on what a macro's output latch or a
+  read register still holds: after a core reset that can be an entry of the frame with the same
+  number before the reset (design review row 67), and from power-up it is unknown in simulation
+  (row 68).
+* A core reset clears both arrays. The sweep after a BIST or a reset holds today's array clear, and
+  the previous-frame array loads those zeros from the sweep's second cycle on, so the first frame
+  after either reads three ways a beat.
+
+Size and floorplan
+------------------
+
+Release 2.1 keeps release 2.0's floorplan, power grid, memory spines and spare sets. The new array
+sits by today's occupancy array and the S2 registers, where placement puts it. Trial synthesis gave
+26,262 cells against release 2.0's 23,248, with 7,264 flip-flops against 6,213 (1,024 codes, the
+code's bucket copy and the read enables at S3 and S4). The routed layout of run 30 holds 41,862
+cells (37,602 of logic and 4,260 spares) against the locked limits' plan of about 39,500, and 1,046
+hold cells against release 2.0's 847. Utilization was 54.0% placed (the flow's figure) and 55.0%
+routed in run 28, and 53.9% placed and 54.9% routed in run 30 (the floorplan check on the placed and
+on the final DEF, ``make place-6p`` and ``make signoff-6p``), against release 2.0's 52.0% and 52.9%.
+The plan's 53.5% counted the 1,024 flip-flops; their decode from the counters and the 512-way select
+add about half a point more. The floorplan check of release 2.1 holds utilization within 2 points of
+53.5%.
+
+Flow and timing
+---------------
+
+Release 2.0's flow read hold at the fast corner up to 0.12 ns above what its own constraints read
+on the hand-off parasitics (``m_axis_tready`` into the output FIFO, +0.103 against -0.012 ns), and
+sign-off's worst hold, +0.017 ns, was 0.07 ns under the flow's final figure. Two causes were found
+on release 2.0's rebuilt layout (record of runs 28 to 31):
+
+* The platform's wire figures give each cut a tenth of the technology LEF's resistance (2 ohms on
+  Via1 to Via4 against 20), and the flow's estimates at both corners and its database took them, so
+  the flow's wires had about a fifth of sign-off's resistance. A register behind the tree's long
+  trunk nets was therefore clocked 0.1 to 0.2 ns earlier in the flow than at sign-off, and its hold
+  read about 0.1 ns better. This alone makes the 0.12 ns between the two figures.
+* The port budgets pick their reference pin by the clock arrivals when the constraints are read.
+  The path report read the constraints before the parasitics, so it picked its pin on ideal wires;
+  read after them, ``m_axis_tready`` reads +0.041 ns as at sign-off.
+
+Release 2.1's flow gives the cuts the LEF's resistance in the estimates at both corners and in the
+database (``cfm6_power/copy/flow/corner_rc.tcl``), and its path report reads the parasitics first.
+With that, the flow's final hold was +0.064 ns and sign-off's +0.070 ns (run 30), where release
+2.0's were +0.085 and +0.017 ns. The repair margins stay release 2.0's: 0.15 ns of setup, derived
+in the section on the six-way derivative, and 0.1 ns of hold. The power split shows no setup
+repair that the margin drives: the flow's repair buffers draw 4.6 mW on the workload, most of it on
+the S4 probe key, which crosses the die to all six ways' compares, and they serve the slew and
+capacitance limits of those nets rather than setup. Sign-off read setup +0.262 ns and hold
++0.070 ns in every mode (run 30), against release 2.0's +0.898 and +0.017 ns. The worst setup item
+is ready leaving the block: repair put the port behind a buffer that it shares with internal loads,
+so ready leaves at 1.97 ns of its 2.47 ns, where release 2.0's left at 1.17 ns.
+
+Test
+----
+
+Eight chains of 908 flip-flops each (0.0% apart), the codes among them, every chain shifting in the
+scan shift simulation. The BIST, its TAP instructions and BIST_STATUS are release 2.0's: 5,640
+cycles on all 14 macros, and each fault run reports its macros by number. A directed testbench of
+the project's own, outside the locked one, checks the reads (``make sim-prev-reads``, run by
+``make sim-all`` and in CI): the number of previous-set macros read for every beat must equal what
+the previous frame's code gives, over previous counts 0 to 6 and overflow, back-to-back frame
+starts, a core reset mid-frame and a BIST with its sweep; and an entry left in the output latch of
+ways 3 and 5 across a core reset must not become a candidate when a smaller previous count leaves
+those ways unread. Release 2.0's RTL fails the first check (it reads every way), release 2.1
+without the gate at S5 fails the second, and release 2.1 with bit 1 of the code stuck at 1 fails
+the first (``make sim-prev-reads-selftest``). The load gate of the read registers changes no
+output, and no check covers it.
+
+Power after
+-----------
+
+.. list-table:: Release 2.0 (run 29) against release 2.1 (run 31), mW
+   :header-rows: 1
+   :widths: 25 12 12 12 13 13 13
+
+   * - part
+     - BIST 2.0
+     - BIST 2.1
+     - workload 2.0
+     - workload 2.1
+     - dense 2.0
+     - dense 2.1
+   * - macros
+     - 95.76
+     - 95.76
+     - 43.20
+     - 35.14
+     - 46.04
+     - 41.31
+   * - clock tree
+     - 7.21
+     - 7.72
+     - 7.77
+     - 7.96
+     - 7.81
+     - 8.15
+   * - registers
+     - 6.42
+     - 6.91
+     - 13.21
+     - 12.83
+     - 13.88
+     - 13.69
+   * - combinational logic
+     - 2.84
+     - 3.06
+     - 8.39
+     - 8.42
+     - 9.03
+     - 9.03
+   * - leakage
+     - 0.015
+     - 0.016
+     - 0.015
+     - 0.016
+     - 0.015
+     - 0.016
+   * - total
+     - 112.25
+     - 113.46
+     - 72.58
+     - 64.36
+     - 76.77
+     - 72.19
+   * - change
+     -
+     - +1.1%
+     -
+     - **-11.3%**
+     -
+     - -6.0%
+
+Release 2.1 draws 11.3% less than release 2.0 on the bench's sustained workload, which meets the
+target, and 6.0% less on the dense stimulus. The table macros draw 30.0 mW against 38.1 on the
+workload and 35.1 against 39.9 on the dense stimulus. The codes' array, its select and the longer
+free-running clock tree add 0.2 to 0.5 mW of clock power, and the read registers of unread ways no
+longer load. At BIST, where every macro runs, release 2.1 draws 1.1% more (sign-off: 113.4 mW
+against 112.2). Sign-off's IR check, at BIST power, reads 0.60% on VDD and 0.67% on VSS (limit
+1.6%), the worst instance on both rails the clock buffer ``clkbuf_3_1_0_core_clk`` at (1,261.7,
+506.0) um in the column gap, as in release 2.0's layouts (design review row 71).
+
 Verification
 ============
 
@@ -1587,6 +1836,12 @@ LIMIT_X + 1 gives a no-match).
      - 4
      - LIMIT_X 48, LIMIT_Y 20 and AGREE 3, programmed before a core reset, with traffic from the
        reset on whose vectors differ from those of the defaults in frames 2 and 3
+
+The power measurement of releases 2.0 and 2.1 adds one case of its own, ``tests/cases/dense``,
+written by ``model/gen_dense.py`` from the model at six ways: five frames of 2,560 signatures and a
+closing frame-start beat (12,801 beats), about 80% of the features returning from the previous
+frame within about 10 px and the rest new, which the locked testbench runs as its density test
+(10.2% dropped). It is a measurement input, and the testbench's own cases are those above.
 
 In the bist case the testbench stops the input before beat 12 (counting from 0), runs one BIST
 through the TAP, and sends the rest after done. The generator writes that beat number into a fifth

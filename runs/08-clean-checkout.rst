@@ -2,7 +2,7 @@
 Run 9: make signoff from a clean checkout
 =========================================
 
-Release 1.0 (commit d3cdd29, tag ``v1.0``) was cloned into a fresh folder with no build folder,
+Release 1.0 (commit d3cdd29) was cloned into a fresh folder with no build folder,
 and ``make signoff`` ran there once: synthesis, the layout to GDS, the hand-off views, the sign-off
 command, and the project's own checks. It took 3,335 s on the build machine while other runs shared
 it.

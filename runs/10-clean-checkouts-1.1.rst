@@ -2,7 +2,7 @@
 Run 11: both releases from clean checkouts
 ===================================================
 
-Release 1.1 (commit eafaa7a, tag ``v1.1``) was cloned beside the project's folder with no build
+Release 1.1 (commit eafaa7a) was cloned beside the project's folder with no build
 folder, and ``make eco-signoff`` ran there once: the synthesis and layout of release 1.0, the
 patched copy and its synthesis, the change on the routed database, the views, the sign-off command
 with ``signoff/cfm_eco.toml``, and the project's own checks on the changed layout. It took 3,922 s

@@ -4,7 +4,7 @@ Run 27: release 2.0 from a clean checkout, and releases 1.0 to 1.3
 
 The build folder of runs 25 and 26 was lost when the machine stopped, with the log of the record
 run (run 26's ``make signoff-6 SIGNOFF_RECORD=--record``). This run started from nothing: a clean
-clone of the release commit 27ded2c (tag ``v2.0``), with an empty build folder, at 8 threads for
+clone of the release commit 27ded2c, with an empty build folder, at 8 threads for
 every layout step. ``make final-6`` (the derivative, 15 minutes) ran beside ``make metal-layout``
 (the 125 MHz grade, release 1.3's base and release 1.3, 18 minutes), and then ``make final
 eco-synth eco-layout`` (releases 1.0 and 1.1, 14 minutes). ``make signoff-6``, without the record
