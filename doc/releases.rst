@@ -4,43 +4,60 @@ Releases
 
 The five-way block has had four releases, each built on the one before. Releases 1.0 and 1.1 run at
 117.5 MHz, and releases 1.2 and 1.3 at 125 MHz. Release 1.3 is the current release of the five-way
-block, and release 2.0, the six-way derivative, stands beside it. The README gives the figures of
-both. Releases 1.0 to 1.2 are unchanged by either.
+block, and release 2.0, the six-way derivative, stands beside it. Release 2.1 is release 2.0 with
+less power in operation, for the same chip and in the same place. The README gives the figures of
+releases 1.3, 2.0 and 2.1. Releases 1.0 to 1.2 are unchanged by any of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 18 12 14 46
 
    * - release
-     - commit and tag
+     - commit
      - core clock
      - figures from
      - change
    * - 1.0
-     - d3cdd29, ``v1.0``
+     - d3cdd29
      - 117.5 MHz
      - run 9
      - the first release
    * - 1.1
-     - eafaa7a, ``v1.1``
+     - eafaa7a
      - 117.5 MHz
      - run 10
      - the retire write, made on release 1.0's routed database
    * - 1.2
-     - f341aa4, ``v1.2``
+     - f341aa4
      - 125 MHz
      - run 14
      - the 125 MHz grade of release 1.1, with no RTL change
    * - 1.3
-     - 05f2ba9, ``v1.3``
+     - 05f2ba9
      - 125 MHz
      - runs 16 and 17
      - spare cells on release 1.2's layout, and the idle-cycle fix made on them in metal only
    * - 2.0
-     - 27ded2c, ``v2.0``
+     - 27ded2c
      - 125 MHz
      - runs 26 and 27
      - the six-way derivative, a layout of its own with 14 macros
+   * - 2.1
+     - the commit that records run 33
+     - 125 MHz
+     - runs 30, 31 and 33
+     - release 2.0 reading only the ways that the previous frame filled, on release 2.0's outline,
+       pins and taps
+
+A clone of the repository holds no tags. These lines set them on the release commits:
+
+.. code-block:: sh
+
+   git tag -a v1.0 d3cdd29 -m "Release 1.0"
+   git tag -a v1.1 eafaa7a -m "Release 1.1"
+   git tag -a v1.2 f341aa4 -m "Release 1.2"
+   git tag -a v1.3 05f2ba9 -m "Release 1.3"
+   git tag -a v2.0 27ded2c -m "Release 2.0"
 
 Release 1.1
 ===========
@@ -95,6 +112,16 @@ but the last three rows below.
      - broken by a core reset during the BIST (44 model errors in the ``resets`` run with release
        1.3's bench patch)
 
+Release 2.1
+===========
+
+Release 2.1 keeps release 2.0's function, ports, pins, outline, taps, clocks, port budgets and
+modes, and reads only the ways of the previous set that the previous frame filled in the beat's
+bucket, from a 2-bit code per bucket. The specification describes it in the section Power recovery
+on the six-way derivative, the integration notes give what it changes for the chip (nothing at the
+abstract), and the record of runs 28 to 31 gives the layout, the sign-off and the power at three
+workloads. Release 2.0's layout, targets and checksums are unchanged.
+
 Release 1.3 status
 ==================
 
@@ -144,7 +171,7 @@ Open:
   checkout of 692bbbb rebuilt the DEFs of releases 1.0, 1.1 and 1.2, the base and release 1.3
   byte for byte, and ``make signoff-125`` passed every step on it with SIGNOFF PASS (run 18).
 
-Each of these stands in ``signoff/pending` with its figure, as a row of the project's own that no
+Each of these stands in ``signoff/pending`` with its figure, as a row of the project's own that no
 sign-off check reads.
 
 Commands of the earlier releases

@@ -267,6 +267,71 @@ step.
      - 0
      - 52.9%
      - `clean checkout of release 2.0 <24-clean-checkout-2.0.rst>`_
+   * - 28
+     - release 2.1, first full pass on release 2.0's floorplan, ``make signoff-6p``
+     - 0 (+0.425, sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0
+     - 55.0%
+     - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+   * - 29
+     - release 2.0's layout rebuilt, its power at three workloads, ``make power-6``
+     - as run 26
+     - as run 26
+     - as run 26
+     - 0
+     - 0
+     - 52.9%
+     - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+   * - 30
+     - release 2.1, second full pass with the cuts' resistance in the flow, the release layout,
+       ``make signoff-6p`` with the record option, on a commit that the repository does not hold
+     - 0 (+0.262, sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 54.9%
+     - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+   * - 31
+     - release 2.1's power at three workloads on run 30's layout, ``make power-6p``
+     - as run 30
+     - as run 30
+     - as run 30
+     - 0
+     - 0
+     - 54.9%
+     - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+   * - 32
+     - release 2.1 and releases 1.0 to 2.0 from a clean checkout of a commit that the repository
+       does not hold, ``make signoff-6p``
+     - 0 (+0.262, sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 54.9%
+     - `clean checkout of release 2.1 <26-clean-checkout-2.1.rst>`_
+   * - 33
+     - run 30 again at commit bf6cb1b, ``make signoff-6p`` with the record option
+     - 0 (+0.262, sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 54.9%
+     - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+
+Release 2.1, the six-way derivative with less power in operation, takes its figures from run 30,
+whose ``make signoff-6p SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6_power`` in
+``signoff.csv``, and its power in operation from run 31 against release 2.0's from run 29. Runs 30
+to 32 were made on commits that the repository does not hold; run 33 repeated run 30 at commit
+bf6cb1b with the record option, rebuilt the same final DEF and wrote the same rows. Run 32, a clean
+checkout of such a commit, rebuilt run 30's layout byte for byte and gave SIGNOFF PASS, its record
+check agreeing with those rows, and the same clone rebuilt releases 1.0 to 2.0 to their recorded
+checksums. Run 28 led up to it and is not signed off.
 
 Release 2.0, the six-way derivative, takes its figures from run 26. ``make signoff-6
 SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6`` in ``signoff.csv`` on its layout (that run's

@@ -89,6 +89,24 @@ cfm6,setup_slack_ns,0.898047
 cfm6,synth_cells,23248
 cfm6,timed_endpoints,71648
 cfm6,wire_length_um,2.85932e+06
+cfm6_power,bench_bist_cycles,5640
+cfm6_power,bench_bist_end_ns,50222
+cfm6_power,bench_bist_start_ns,5102
+cfm6_power,bench_latency_cycles,7
+cfm6_power,bench_signatures_per_kcycle,998
+cfm6_power,cell_area_um2,856473
+cfm6_power,core_area_um2,5.12928e+06
+cfm6_power,die_area_um2,5.23033e+06
+cfm6_power,excepted_endpoints,1788
+cfm6_power,exceptions,23
+cfm6_power,hold_slack_ns,0.069847
+cfm6_power,max_delays_ns,68
+cfm6_power,period_ns,8
+cfm6_power,power_mw,113.383
+cfm6_power,setup_slack_ns,0.262031
+cfm6_power,synth_cells,26262
+cfm6_power,timed_endpoints,84192
+cfm6_power,wire_length_um,3.2103e+06
 cfm_eco,bench_bist_cycles,5640
 cfm_eco,bench_bist_end_ns,53424
 cfm_eco,bench_bist_start_ns,5427

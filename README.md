@@ -1,6 +1,6 @@
 # Census flow matcher
 
-<img src="runs/cfm6_routed.png" width="380" alt="Routed layout of release 2.0, the six-way derivative (run 26)">
+<img src="runs/cfm6_power_routed.png" width="380" alt="Routed layout of release 2.1, the six-way derivative with less power in operation (run 30)">
 
 The census flow matcher (`cfm`) is the block of an automotive vision processor that finds, for each
 salient pixel of a frame, where the same pixel was one frame earlier. It takes one 24-bit census
@@ -13,61 +13,68 @@ file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149.1 TAP.
 
 ## Releases
 
-| release | commit, tag | what it is | figures from |
+| release | commit | what it is | figures from |
 |---|---|---|---|
-| 2.0 | 27ded2c, `v2.0` | the six-way derivative: `WAYS` = 6, 14 macros, at 125 MHz on an outline of its own (2,800.98 x 1,867.32 um), for a chip with about a quarter more salient pixels a frame | runs 26 and 27 |
-| 1.3 | 05f2ba9, `v1.3` | the five-way block at 125 MHz (12 macros, 2,596.86 x 1,731.24 um) with spare cells and the BIST idle-cycle fix in metal only | runs 16 and 17 |
+| 2.1 | the commit that records run 33 | the six-way derivative with less power in operation: each beat reads only the ways that the previous frame filled in its bucket; release 2.0's function, ports, pins, outline, taps, clocks, budgets and modes, so the chip takes it in release 2.0's place | runs 30, 31 and 33 |
+| 2.0 | 27ded2c | the six-way derivative: `WAYS` = 6, 14 macros, at 125 MHz on an outline of its own (2,800.98 x 1,867.32 um), for a chip with about a quarter more salient pixels a frame | runs 26, 27 and 29 |
+| 1.3 | 05f2ba9 | the five-way block at 125 MHz (12 macros, 2,596.86 x 1,731.24 um) with spare cells and the BIST idle-cycle fix in metal only | runs 16 and 17 |
 
-Both are current, and neither replaces the other. Release 2.0 keeps release 1.3's function (with
-the idle-cycle fix in its RTL), ports, pin order, clocks, port budgets and modes, and is a new
-layout on every mask. Later commits than a release's change only records and documents. Releases
-1.0 to 1.2, and release 1.3's full status, are in [doc/releases.rst](doc/releases.rst), and every
-run with its record in [runs/](runs/README.rst).
+All three are current. Release 2.1 replaces release 2.0 where the chip wants less power; release
+2.0 stays as it was and rebuilds byte for byte. Later commits than a release's change only records
+and documents. A clone holds no tags: [doc/releases.rst](doc/releases.rst) gives the `git tag`
+lines that set them, releases 1.0 to 1.2, and release 1.3's full status, and every run has its
+record in [runs/](runs/README.rst).
 
-| target | specification | release 1.3 (run 17) | release 2.0 (run 26) |
-|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup +0.186 ns | setup +0.898 ns |
-| hold, every corner | met with 50 ps uncertainty | +0.052 ns | +0.017 ns (fast corner) |
-| modes | func and bist at 125 MHz, shift and capture at 25 MHz | 84 of 84 slack items | 84 of 84 slack items |
-| port budgets | west 5.53 ns, east 3.83 ns outside | met | met (ready leaves 1.06 ns inside its 2.47 ns) |
-| outline, taps | release 1.1's; release 2.0's in its locked limits | release 1.1's | 2,800.98 x 1,867.32 um, five taps per rail |
-| static IR drop at BIST power | 1.6% per rail | 0.82% VDD, 0.84% VSS | 0.62% VDD, 0.65% VSS |
-| power at the BIST workload | reported | 95.4 mW (81.0 in 12 macros) | 112.2 mW (95.8 in 14 macros) |
-| scan chains | 8 within 2%, full scan | 755 to 756, every chain shifts | 776 to 777, every chain shifts |
-| latency, rate | 7 cycles, at least 995 per 1,000 cycles | 7, 998 | 7, 998 |
-| BIST | within 50,000 cycles, passes on the final netlist | 5,640 cycles at 8.0 ns | 5,640 cycles at 8.0 ns, each fault run's macro reported alone |
-| density | (release 2.0) 2,560 signatures a frame | 17.5% dropped by the even-spread formula | 9.6% dropped (`workload` run) |
-| size | about 33,000 (1.3) and 32,500 logic cells (2.0) planned | 34,363 cells, 3,580 spares | 37,658 cells, 4,260 spares, 52.9% |
-| DRC and LVS | clean, no waiver | clean (main rules and wells) | clean (main rules and wells) |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS | SIGNOFF PASS (run 27, clean checkout) |
+| target | specification | release 1.3 (run 17) | release 2.0 (run 26) | release 2.1 (run 30) |
+|---|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C), 5% OCV | 125 MHz (8.0 ns), setup uncertainty 0.24 ns | setup +0.186 ns | setup +0.898 ns | setup +0.262 ns |
+| hold, every corner | met with 50 ps uncertainty | +0.052 ns | +0.017 ns (fast corner) | +0.070 ns (fast corner) |
+| modes | func and bist at 125 MHz, shift and capture at 25 MHz | 84 of 84 slack items | 84 of 84 slack items | 84 of 84 slack items |
+| port budgets | west 5.53 ns, east 3.83 ns outside | met | met (ready leaves 1.06 ns inside its 2.47 ns) | met (ready's output item +0.262 ns, the worst setup) |
+| outline, taps | release 1.1's; release 2.0's in its locked limits | release 1.1's | 2,800.98 x 1,867.32 um, five taps per rail | release 2.0's, abstract equal to its |
+| power, sustained workload | (release 2.1) at least 10% under release 2.0 | not measured | 72.6 mW (run 29) | 64.4 mW, -11.3% (run 31) |
+| power, dense stimulus (2,560 a frame) | stated beside the workload | not measured | 76.8 mW (run 29) | 72.2 mW, -6.0% (run 31) |
+| power at the BIST workload | reported | 95.4 mW (81.0 in 12 macros) | 112.2 mW (95.8 in 14 macros) | 113.4 mW (95.8 in 14 macros) |
+| static IR drop at BIST power | 1.6% per rail | 0.82% VDD, 0.84% VSS | 0.62% VDD, 0.65% VSS | 0.60% VDD, 0.67% VSS |
+| scan chains | 8 within 2%, full scan | 755 to 756, every chain shifts | 776 to 777, every chain shifts | 908 each, every chain shifts |
+| latency, rate | 7 cycles, at least 995 per 1,000 cycles | 7, 998 | 7, 998 | 7, 998 |
+| BIST | within 50,000 cycles, passes on the final netlist | 5,640 cycles at 8.0 ns | 5,640 cycles, each fault run's macro reported alone | as release 2.0 |
+| size | about 33,000 (1.3), 32,500 logic (2.0) and 39,500 cells (2.1) planned | 34,363 cells, 3,580 spares | 37,658 cells, 4,260 spares, 52.9% | 41,862 cells, 4,260 spares, 54.9% |
+| DRC and LVS | clean, no waiver | clean (main rules and wells) | clean (main rules and wells) | clean (main rules and wells) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS | SIGNOFF PASS (run 27, clean checkout) | SIGNOFF PASS (runs 30 and 33) |
 
 ## Status
 
-Closed for release 2.0 on the layout of run 26: `make signoff-6` from a clean checkout of the
-release commit 27ded2c (run 27) rebuilt that layout byte for byte and gave SIGNOFF PASS, with its
-record check agreeing with the figures in `runs/signoff.csv`. The RTL is frozen at 9b6bd34 with no
-change after it. Every own step of `make signoff-6` passed: the scan shift simulation through all 8
-chains, the reset simulation and their self-tests, the derivative's floorplan check (gap straps,
-spare spread), the taps on the abstract against the locked limits, the views' ports, the abstract's
-interface against release 1.3's, the hand-off parasitics and the timing of the hand-off views. Its
-memories are clocked early within bounds at both corners, the flow's estimates follow sign-off's
-extraction corners, which was the cause of the first pass's setup miss, and each fault run reports
-a table macro of way 5 by number (design review rows 51, 56, 59 and 60). The same clean checkout rebuilt releases 1.0, 1.1, 1.2,
-1.3's base and 1.3 to their recorded checksums. The figures here come from the commit 27ded2c.
+Closed for release 2.1 on the layout of run 30: `make signoff-6p` gave SIGNOFF PASS with the record
+option and every own step passing (the scan shift simulation through all 8 chains, the reset
+simulation and their self-tests, the floorplan check, the taps on the abstract against the locked
+limits, the views' ports, the abstract against release 2.0's, the hand-off parasitics and the timing
+of the hand-off views). It draws 11.3% less than release 2.0 on the bench's sustained workload and
+6.0% less on the dense stimulus (runs 29 and 31, the same measurement). The cause of release 2.0's
+0.12 ns hold correlation gap was found and fixed in release 2.1's flow (a tenth of the cuts'
+resistance in the flow's wire figures), and the flow's final hold now agrees with sign-off's within
+6 ps. Runs 30 to 32 were made on commits that the repository does not hold; run 33 repeated the
+sign-off at commit bf6cb1b, rebuilt the same final DEF and wrote the same rows. The figures here
+come from the commit that records run 33.
 
-Closed for release 1.3 on the layouts of runs 16 and 17 (SIGNOFF PASS for the base and the fix),
-as [doc/releases.rst](doc/releases.rst) details.
+Closed for release 2.0 on the layout of run 26 (SIGNOFF PASS from a clean checkout of 27ded2c, run
+27), and for release 1.3 on the layouts of runs 16 and 17, as [doc/releases.rst](doc/releases.rst)
+details.
 
 Open, each with its figures in `signoff/pending` or the design review:
 
-- Margins are thin: hold +0.017 ns in release 2.0 (0.12 ns of hold correlation between the flow
-  and sign-off at the fast corner not explained), setup +0.186 ns and hold +0.052 ns in release 1.3.
+- Margins are thin: setup +0.262 ns and hold +0.070 ns in release 2.1, hold +0.017 ns in release
+  2.0, setup +0.186 ns and hold +0.052 ns in release 1.3.
+- On the dense stimulus release 2.1 saves 6.0%, since a returning signature finds about 5.1 entries
+  in its bucket; the 10% target is on the bench's workload.
 - The kit's extra DRC rule sets and its density rules were not run on any release.
-- Four mutants survive sign-off's draw, the same four in every release.
+- Four mutants survive sign-off's draw in every release; release 2.1's new survivor (a code bit that
+  reads more ways) fails the project's directed bench.
 - Power, IR drop and the timing at the memory pins rest on the SRAM Liberty models.
-- Release 2.0's worst IR drop sits at a clock tree buffer in the column gap and moves with the
-  tree between layouts (0.62% to 0.80%); its figure is that of the release layout.
-- Release 2.0's fault runs inject only into way 5 of the table sets and the grid macros.
+- The worst IR drop sits at a clock tree buffer in the column gap and moves with the tree between
+  layouts (0.60% to 0.80% over releases 2.0 and 2.1).
+- The six-way fault runs inject only into way 5 of the table sets and the grid macros; the read
+  registers' load gate of release 2.1 changes no output and no check covers it.
 - Releases 1.0 to 1.2 carry the BIST idle-cycle miss; release 1.3's held copy of `bist_en` is
   outside its chains, its spares leave small holes, and its reset cases leave some BIST states out.
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row).
@@ -75,10 +82,11 @@ Open, each with its figures in `signoff/pending` or the design review:
 ## Documents
 
 The specification is [doc/specification.rst](doc/specification.rst) (release 2.0 in its section
-Six-way derivative), the ports and registers are in [doc/interface.rst](doc/interface.rst), the
+Six-way derivative, release 2.1 in Power recovery on the six-way derivative), the ports and registers are in [doc/interface.rst](doc/interface.rst), the
 design review in [doc/design_review.rst](doc/design_review.rst), the scan chains in
 [doc/scan_chains_125.rst](doc/scan_chains_125.rst) (the 125 MHz grade and release 1.3) and
-[doc/scan_chains_6.rst](doc/scan_chains_6.rst) (release 2.0), and the chip-level notes and hand-off
+[doc/scan_chains_6.rst](doc/scan_chains_6.rst) (release 2.0) and
+[doc/scan_chains_6p.rst](doc/scan_chains_6p.rst) (release 2.1), and the chip-level notes and hand-off
 views of every release in [doc/integration.rst](doc/integration.rst). The tools that run each step,
 and their versions, are in [tools/README.rst](tools/README.rst).
 
@@ -91,8 +99,8 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off. The test c
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on the RTL, synthesis, the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and sign-off's lock, design and bench checks of release 1.1, of the 125 MHz grade (8.0 ns), of release 1.3 and of the six-way derivative on their copies |
-| `make sim-all` | every testbench run in the simulator |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on the RTL, synthesis, the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, and sign-off's lock, design and bench checks of release 1.1, of the 125 MHz grade (8.0 ns), of release 1.3 and of releases 2.0 and 2.1 on their copies, and release 2.1's directed bench with its self-test |
+| `make sim-all` | every testbench run in the simulator, and release 2.1's directed bench of the reads of the previous set (`make sim-prev-reads`; `make sim-prev-reads-selftest` runs it on three bad versions, each of which must fail) |
 | `make cases` | the reference model's bench cases in `tests/cases/` again |
 | `make synth`, `make final` | synthesis, and the layout to GDS (8 threads, fixed) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, the final netlist and the four mode SDCs in `build/handoff/` |
@@ -105,6 +113,10 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off. The test c
 | `make signoff-6` | the derivative: its build and views, `signoff/cfm6.toml` and the same checks as `make signoff`, with its own floorplan check, the taps of its locked limits and its abstract's interface against release 1.3's; `SIGNOFF_RECORD=--record` writes its figures |
 | `make abstract-interface-selftest` | the derivative's abstract against release 1.3's on pin names, directions, uses, layers, edges and order along each edge, with the outline, positions, supply shapes and antenna figures listed, then the same comparison on copies of the derivative's abstract with one fault each (each must fail) |
 | `make paths-6 PATHS_STAGE=stage`, `make scan-chains-6`, `make pictures-6` | the derivative's worst paths by class, and its chain description and layout picture, which are committed |
+| `make source-6p`, `make synth-6p`, `make final-6p`, `make handoff-6p` | release 2.1: release 2.0's copy with the patches and flow files of `cfm6_power/` in `build/g6p/source`, its synthesis, layout and views in `build/g6p/handoff/` |
+| `make signoff-6p` | release 2.1: its build and views, `signoff/cfm6_power.toml` and the same checks as `make signoff`, with its floorplan check, the taps of its locked limits and its abstract against release 2.0's; `SIGNOFF_RECORD=--record` writes its figures |
+| `make power-6`, `make power-6p` | power of release 2.0 or 2.1 at the typical corner on its final netlist and parasitics, at the BIST, the bench's sustained workload and the dense stimulus of `tests/cases/dense`, split into macros, clock tree, registers, logic and leakage |
+| `make paths-6p`, `make scan-chains-6p`, `make pictures-6p` | release 2.1's worst paths by class, chain description and layout picture |
 
 The commands of releases 1.0 to 1.3's base are in [doc/releases.rst](doc/releases.rst). `build/`
 holds every result and is never committed; it can be a link to a cache folder. Each synthesis and
