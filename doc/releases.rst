@@ -43,9 +43,9 @@ releases 1.3, 2.0 and 2.1. Releases 1.0 to 1.2 are unchanged by any of them.
      - runs 26 and 27
      - the six-way derivative, a layout of its own with 14 macros
    * - 2.1
-     - the commit that records run 33
+     - db8126a
      - 125 MHz
-     - runs 30, 31 and 33
+     - runs 30, 31, 33, 34 and 35
      - release 2.0 reading only the ways that the previous frame filled, on release 2.0's outline,
        pins and taps
 
@@ -58,6 +58,7 @@ A clone of the repository holds no tags. These lines set them on the release com
    git tag -a v1.2 f341aa4 -m "Release 1.2"
    git tag -a v1.3 05f2ba9 -m "Release 1.3"
    git tag -a v2.0 27ded2c -m "Release 2.0"
+   git tag -a v2.1 db8126a -m "Release 2.1"
 
 Release 1.1
 ===========
@@ -119,8 +120,11 @@ Release 2.1 keeps release 2.0's function, ports, pins, outline, taps, clocks, po
 modes, and reads only the ways of the previous set that the previous frame filled in the beat's
 bucket, from a 2-bit code per bucket. The specification describes it in the section Power recovery
 on the six-way derivative, the integration notes give what it changes for the chip (nothing at the
-abstract), and the record of runs 28 to 31 gives the layout, the sign-off and the power at three
-workloads. Release 2.0's layout, targets and checksums are unchanged.
+abstract), and the record of runs 28 to 31, 33 and 34 gives the layout, the sign-off and the power
+at three workloads; runs 30 to 32 were made on commits that the repository does not hold, and runs
+33 and 34 repeated them at commits that it holds with the same final DEF and figures. Run 35 rebuilt
+the release commit db8126a from a clean checkout and gave SIGNOFF PASS. Release 2.0's layout,
+targets and checksums are unchanged.
 
 Release 1.3 status
 ==================

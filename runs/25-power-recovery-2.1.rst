@@ -1,13 +1,13 @@
-===============================================================================
-Runs 28 to 31 and 33: release 2.1, power in operation on the six-way derivative
-===============================================================================
+===================================================================================
+Runs 28 to 31, 33 and 34: release 2.1, power in operation on the six-way derivative
+===================================================================================
 
 Release 2.1 reads only the ways of the previous set that the previous frame filled in the beat's
 bucket (specification, Power recovery on the six-way derivative). These runs measured release
 2.0's power in operation, laid release 2.1 out twice on release 2.0's floorplan and signed it off,
-and measured it again; run 33 repeated the sign-off at a commit that the repository holds.
-Release 2.0's layout was first rebuilt in this workspace by ``make handoff-6`` (final DEF MD5
-34950ebe..., as recorded in run 27).
+and measured it again; runs 33 and 34 repeated the sign-off and the power at commits that the
+repository holds. Release 2.0's layout was first rebuilt in this workspace by ``make handoff-6``
+(final DEF MD5 34950ebe..., as recorded in run 27).
 
 Run 28: the first full pass
 ---------------------------
@@ -242,3 +242,11 @@ The final DEF's MD5 is f13de4c47846faa6a11e183ad8bebb9e, run 30's, and the 18 ro
 option wrote are byte for byte those that run 30 wrote, so every figure of run 30 stands for
 commit bf6cb1b. The mutant draw's survivors are 5, 20, 30 and 96, as in run 30; the scan shift
 simulation checked 7,336 bits through 8 chains of 908 with 0 wrong.
+
+Run 34: run 31 again on run 33's layout
+---------------------------------------
+
+``make power-6p`` at commit db8126a on run 33's final netlist and typical parasitics (3 minutes):
+every figure of run 31's table came out the same to the microwatt (BIST 113.463 mW, sustained
+workload 64.357 mW, dense stimulus 72.193 mW, 156,130 pins annotated), so run 31's figures stand
+for the commit that the repository holds.

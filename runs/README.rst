@@ -323,15 +323,36 @@ step.
      - 0
      - 54.9%
      - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+   * - 34
+     - run 31 again on run 33's layout at commit db8126a, ``make power-6p``
+     - as run 33
+     - as run 33
+     - as run 33
+     - 0
+     - 0
+     - 54.9%
+     - `power recovery, release 2.1 <25-power-recovery-2.1.rst>`_
+   * - 35
+     - release 2.1 and releases 1.0 to 2.0 from a clean checkout of the release commit db8126a,
+       ``make signoff-6p``
+     - 0 (+0.262, sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0
+     - 54.9%
+     - `clean checkout of release 2.1 <26-clean-checkout-2.1.rst>`_
 
 Release 2.1, the six-way derivative with less power in operation, takes its figures from run 30,
 whose ``make signoff-6p SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6_power`` in
 ``signoff.csv``, and its power in operation from run 31 against release 2.0's from run 29. Runs 30
 to 32 were made on commits that the repository does not hold; run 33 repeated run 30 at commit
-bf6cb1b with the record option, rebuilt the same final DEF and wrote the same rows. Run 32, a clean
-checkout of such a commit, rebuilt run 30's layout byte for byte and gave SIGNOFF PASS, its record
-check agreeing with those rows, and the same clone rebuilt releases 1.0 to 2.0 to their recorded
-checksums. Run 28 led up to it and is not signed off.
+bf6cb1b with the record option, rebuilt the same final DEF and wrote the same rows, and run 34
+repeated run 31 on that layout with the same figures. Its sign-off is run 35: ``make signoff-6p``
+from a clean checkout of the release commit db8126a rebuilt run 33's layout byte for byte and gave
+SIGNOFF PASS with every own step, its record check agreeing with those rows, and the same clone
+rebuilt releases 1.0 to 2.0 to their recorded checksums (run 32 had done the same on a commit that
+the repository does not hold). Run 28 led up to it and is not signed off.
 
 Release 2.0, the six-way derivative, takes its figures from run 26. ``make signoff-6
 SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6`` in ``signoff.csv`` on its layout (that run's

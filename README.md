@@ -15,7 +15,7 @@ file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149.1 TAP.
 
 | release | commit | what it is | figures from |
 |---|---|---|---|
-| 2.1 | the commit that records run 33 | the six-way derivative with less power in operation: each beat reads only the ways that the previous frame filled in its bucket; release 2.0's function, ports, pins, outline, taps, clocks, budgets and modes, so the chip takes it in release 2.0's place | runs 30, 31 and 33 |
+| 2.1 | db8126a | the six-way derivative with less power in operation: each beat reads only the ways that the previous frame filled in its bucket; release 2.0's function, ports, pins, outline, taps, clocks, budgets and modes, so the chip takes it in release 2.0's place | runs 30, 31, 33, 34 and 35 |
 | 2.0 | 27ded2c | the six-way derivative: `WAYS` = 6, 14 macros, at 125 MHz on an outline of its own (2,800.98 x 1,867.32 um), for a chip with about a quarter more salient pixels a frame | runs 26, 27 and 29 |
 | 1.3 | 05f2ba9 | the five-way block at 125 MHz (12 macros, 2,596.86 x 1,731.24 um) with spare cells and the BIST idle-cycle fix in metal only | runs 16 and 17 |
 
@@ -41,7 +41,7 @@ record in [runs/](runs/README.rst).
 | BIST | within 50,000 cycles, passes on the final netlist | 5,640 cycles at 8.0 ns | 5,640 cycles, each fault run's macro reported alone | as release 2.0 |
 | size | about 33,000 (1.3), 32,500 logic (2.0) and 39,500 cells (2.1) planned | 34,363 cells, 3,580 spares | 37,658 cells, 4,260 spares, 52.9% | 41,862 cells, 4,260 spares, 54.9% |
 | DRC and LVS | clean, no waiver | clean (main rules and wells) | clean (main rules and wells) | clean (main rules and wells) |
-| sign-off | `SIGNOFF PASS` | SIGNOFF PASS | SIGNOFF PASS (run 27, clean checkout) | SIGNOFF PASS (runs 30 and 33) |
+| sign-off | `SIGNOFF PASS` | SIGNOFF PASS | SIGNOFF PASS (run 27, clean checkout) | SIGNOFF PASS (run 35, clean checkout) |
 
 ## Status
 
@@ -54,8 +54,12 @@ of the hand-off views). It draws 11.3% less than release 2.0 on the bench's sust
 0.12 ns hold correlation gap was found and fixed in release 2.1's flow (a tenth of the cuts'
 resistance in the flow's wire figures), and the flow's final hold now agrees with sign-off's within
 6 ps. Runs 30 to 32 were made on commits that the repository does not hold; run 33 repeated the
-sign-off at commit bf6cb1b, rebuilt the same final DEF and wrote the same rows. The figures here
-come from the commit that records run 33.
+sign-off at commit bf6cb1b with the record option, rebuilt the same final DEF and wrote the same
+rows, and run 34 gave run 31's power figures again on that layout. `make signoff-6p` from a clean
+checkout of the release commit db8126a (run 35) rebuilt that layout byte for byte and gave SIGNOFF
+PASS with every own step, its record check agreeing with `runs/signoff.csv`, and the same clone
+rebuilt releases 1.0, 1.1, 1.2, 1.3's base, 1.3 and 2.0 to their recorded checksums. The figures
+here come from the commit db8126a.
 
 Closed for release 2.0 on the layout of run 26 (SIGNOFF PASS from a clean checkout of 27ded2c, run
 27), and for release 1.3 on the layouts of runs 16 and 17, as [doc/releases.rst](doc/releases.rst)
