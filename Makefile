@@ -79,7 +79,7 @@ signoff:
 	  step "abstract as the other grade" python3 scripts/compare_abstracts.py $(SIGNOFF_SAME_ABSTRACT) $(HANDOFF)/cfm.lef; \
 	fi; \
 	if [ -n "$(SIGNOFF_SAME_INTERFACE)" ]; then \
-	  step "interface as release 1.3" python3 scripts/compare_abstracts.py --interface \
+	  step "interface as release 1.3.1" python3 scripts/compare_abstracts.py --interface \
 	    $(SIGNOFF_SAME_INTERFACE) $(HANDOFF)/cfm.lef; \
 	  step "interface selftest" $(MAKE) --no-print-directory abstract-interface-selftest \
 	    INTERFACE_REFERENCE=$(SIGNOFF_SAME_INTERFACE) INTERFACE_ABSTRACT=$(HANDOFF)/cfm.lef; \
@@ -236,14 +236,70 @@ signoff-metal:
 	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef \
 	  SIGNOFF_MASKS="$(SPARES_BUILD)/results/final.gds $(METAL_BUILD)/results/final.gds"
 
-# Six-way derivative (release 2.0 in progress): release 1.3's RTL, that is release 1.0's sources with the
-# patches of eco/, cfm125/ and metal/, then the derivative's own patches in cfm6/ (WAYS = 6, the
+# Fixes of every current release, applied after release 1.3's patches: the configuration crosses
+# to the APB side as the core's configured level, the BIST enable is bounded to the macros, and the
+# crossings keep their reasons in capture
+FIXES_PATCHES := $(sort $(wildcard fixes/*.patch))
+
+# Release 1.3.1: release 1.3's RTL with the fixes, laid out again by the 125 MHz grade's flow in a
+# folder of its own, then given spare cell sets as release 1.3's base has them. Its targets are the
+# grade's and the base's, run with their folders and patches moved.
+R131_BUILD := $(BUILD)/r131
+R131_PATCHES := $(METAL_PATCHES) $(FIXES_PATCHES)
+R131_SPARES := $(R131_BUILD)/spares
+R131_RESULTS := $(R131_SPARES)/flow/results/ihp-sg13g2/cfm/spares
+R131 = $(MAKE) --no-print-directory G125_BUILD=$(R131_BUILD) G125_PATCHES="$(R131_PATCHES)" SPARES_BUILD=$(R131_SPARES)
+
+.PHONY: source-131 synth-131 place-131 route-131 final-131 handoff-131 signoff-131 paths-131 scan-chains-131 \
+  pictures-131
+
+source-131:
+	$(R131) source-125
+
+synth-131:
+	$(R131) synth-125
+
+place-131:
+	$(R131) place-125
+
+# Routed by the grade's flow, before the spare sets
+route-131:
+	$(R131) final-125
+
+final-131:
+	$(R131) spares-layout
+
+handoff-131:
+	$(R131) handoff-spares
+
+paths-131:
+	$(R131) paths-125 PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS)
+
+scan-chains-131:
+	python3 scripts/chain_description.py $(R131_SPARES)/results/final.def \
+	  --title "Scan chains of release 1.3.1" --out doc/scan_chains_131.rst
+
+pictures-131:
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(R131_SPARES)/results/final.def \
+	  ROUTED_PICTURE_OUT=runs/cfm131_routed.png
+
+# Sign-off of release 1.3.1: release 1.1's views for the abstract comparison, its own build and views,
+# and the same checks as make signoff with its configuration
+signoff-131:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm131.toml \
+	  SIGNOFF_BUILDS="synth final eco-synth eco-layout eco-handoff source-131 synth-131 final-131 handoff-131" \
+	  SIGNOFF_DEF=$(R131_SPARES)/results/final.def \
+	  SCAN_LAYOUT=$(R131_RESULTS)/6_final DFT_WORK=$(R131_SPARES)/dft HANDOFF=$(R131_SPARES)/handoff \
+	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef
+
+# Six-way derivative (release 2.0.1): release 1.3's RTL, that is release 1.0's sources with the
+# patches of eco/, cfm125/ and metal/, and the fixes, then the derivative's own patches in cfm6/ (WAYS = 6, the
 # bench's expectations, its flow settings) and its own flow files in cfm6/copy/ (floorplan, power
 # grid, spare cells), in a copy that builds in a folder of its own. The released scripts are not
 # touched. The floorplan stage restarts when one of its scripts changes, the derivative's among them.
 G6_BUILD := $(BUILD)/g6
 G6_SOURCE := $(G6_BUILD)/source
-G6_PATCHES := $(METAL_PATCHES) $(sort $(wildcard cfm6/*.patch))
+G6_PATCHES := $(METAL_PATCHES) $(FIXES_PATCHES) $(sort $(wildcard cfm6/*.patch))
 G6_LAYOUT := $(G6_BUILD)/flow/results/ihp-sg13g2/cfm/base
 G6_FLOORPLAN_INPUTS := config.mk tracks.tcl layers.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl supplies.tcl \
   spare_cells.tcl pins.tcl corner_rc.tcl
@@ -288,10 +344,10 @@ handoff-6: final-6
 # 1.3's, whose views are built first
 signoff-6:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm6.toml SIGNOFF_TAPS=signoff/cfm6.limits.toml \
-	  SIGNOFF_BUILDS="handoff-metal source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
+	  SIGNOFF_BUILDS="handoff-131 source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk \
-	  SIGNOFF_SAME_INTERFACE=$(METAL_BUILD)/handoff/cfm.lef
+	  SIGNOFF_SAME_INTERFACE=$(R131_SPARES)/handoff/cfm.lef
 
 # Six-way derivative with less power in operation (release 2.1): release 2.0's sources, patches and
 # flow files, then the patches of cfm6_power/ (reads of the previous set by the previous frame's
@@ -380,7 +436,7 @@ paths-6p:
 # The interface comparison of abstracts must pass on the derivative's against release 1.3's, and
 # fail on copies of the derivative's with two pins swapped, a pin on another edge, another
 # direction or layer, a pin removed, and a pin it cannot read
-INTERFACE_REFERENCE ?= $(METAL_BUILD)/handoff/cfm.lef
+INTERFACE_REFERENCE ?= $(R131_SPARES)/handoff/cfm.lef
 INTERFACE_ABSTRACT ?= $(G6_BUILD)/handoff/cfm.lef
 
 .PHONY: abstract-interface-selftest

@@ -60,8 +60,8 @@ extra_rules = false
 # Handshake and status bits, each through its own cfm_sync pair
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_request", "u_cfg_receiver.cfg_acknowledge", "u_snapshot_sender.snap_request", "u_apb_regs.snap_acknowledge", "u_core.u_sweep.core_ready"]
-reason = "request and acknowledge of the configuration and snapshot handshakes, and core_ready to the STATUS register"
+from = ["u_apb_regs.cfg_request", "u_cfg_receiver.cfg_acknowledge", "u_snapshot_sender.snap_request", "u_apb_regs.snap_acknowledge", "u_core.u_sweep.core_ready", "u_core.configured"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, core_ready to the STATUS register, and the core's configured level, on which the APB side sends"
 
 [[crossing]]
 scheme = "synchroniser"
