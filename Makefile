@@ -33,6 +33,7 @@ HANDOFF_CAP_UNIT.fast := 0.88
 -include tools/eco.mk
 -include tools/prev_reads.mk
 -include tools/power.mk
+-include tools/config_resume.mk
 
 # Continuous integration: function checks, flow through global placement, equivalence and early sign-off
 ci:
@@ -419,6 +420,15 @@ ifneq ($(wildcard cfm6_power/tb),)
 sim-all: sim-prev-reads
 sim-prev-reads: source-6p
 sim-prev-reads-selftest: source-6 source-6p
+endif
+
+# Directed bench of the configuration after a core reset, on the RTL of the current releases'
+# copies; its self-test runs it on release 1.3's RTL, where the core stays unconfigured after a
+# reset inside a stop of apb_pclk. Only the project's root holds fixes/tb.
+ifneq ($(wildcard fixes/tb),)
+sim-all: sim-config-resume
+sim-config-resume: source-131 source-6 source-6p
+sim-config-resume-selftest: source-metal
 endif
 
 scan-chains-6p:
