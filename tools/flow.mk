@@ -31,6 +31,13 @@ export PRE_FLOORPLAN_TCL := $(ROOT)/tools/flow_settings.tcl
 # replace the stage's own, so the cluster size of 8 is given again.
 export CTS_ARGS := -sink_clustering_size 8 -max_skew 0.3
 
+# The current releases' tree step walks from each memory up the tree through buffers alone, so
+# their trees are built of buffers (CTS_BUFFERS_ONLY=1 from the project's Makefile)
+CTS_BUFFERS_ONLY ?= 0
+ifeq ($(CTS_BUFFERS_ONLY),1)
+CTS_ARGS += -no_inverters
+endif
+
 # Stage inputs the flow does not track itself
 FLOORPLAN_INPUTS := $(ROOT)/flow/config.mk $(ROOT)/flow/tracks.tcl $(ROOT)/flow/layers.tcl \
   $(ROOT)/flow/scan_replace.tcl $(ROOT)/tools/flow_settings.tcl
