@@ -249,7 +249,8 @@ R131_BUILD := $(BUILD)/r131
 R131_PATCHES := $(METAL_PATCHES) $(FIXES_PATCHES)
 R131_SPARES := $(R131_BUILD)/spares
 R131_RESULTS := $(R131_SPARES)/flow/results/ihp-sg13g2/cfm/spares
-R131 = $(MAKE) --no-print-directory G125_BUILD=$(R131_BUILD) G125_PATCHES="$(R131_PATCHES)" SPARES_BUILD=$(R131_SPARES)
+R131 = $(MAKE) --no-print-directory G125_BUILD=$(R131_BUILD) G125_PATCHES="$(R131_PATCHES)" SPARES_BUILD=$(R131_SPARES) \
+  CTS_BUFFERS_ONLY=1
 
 .PHONY: source-131 synth-131 place-131 route-131 final-131 handoff-131 signoff-131 paths-131 scan-chains-131 \
   pictures-131
@@ -304,7 +305,7 @@ G6_PATCHES := $(METAL_PATCHES) $(FIXES_PATCHES) $(sort $(wildcard cfm6/*.patch))
 G6_LAYOUT := $(G6_BUILD)/flow/results/ihp-sg13g2/cfm/base
 G6_FLOORPLAN_INPUTS := config.mk tracks.tcl layers.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl supplies.tcl \
   spare_cells.tcl pins.tcl corner_rc.tcl
-G6 = $(MAKE) --no-print-directory -C $(G6_SOURCE) BUILD=$(G6_BUILD) THREADS=$(THREADS) \
+G6 = $(MAKE) --no-print-directory -C $(G6_SOURCE) BUILD=$(G6_BUILD) THREADS=$(THREADS) CTS_BUFFERS_ONLY=1 \
   FLOORPLAN_INPUTS="$(addprefix $(G6_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6_SOURCE)/tools/flow_settings.tcl"
 
 .PHONY: source-6 cases-6 synth-6 floorplan-6 place-6 global-route-6 final-6 handoff-6 signoff-6 scan-chains-6 paths-6 pictures-6
@@ -358,7 +359,7 @@ G6P_BUILD := $(BUILD)/g6p
 G6P_SOURCE := $(G6P_BUILD)/source
 G6P_PATCHES := $(G6_PATCHES) $(sort $(wildcard cfm6_power/*.patch))
 G6P_LAYOUT := $(G6P_BUILD)/flow/results/ihp-sg13g2/cfm/base
-G6P = $(MAKE) --no-print-directory -C $(G6P_SOURCE) BUILD=$(G6P_BUILD) THREADS=$(THREADS) \
+G6P = $(MAKE) --no-print-directory -C $(G6P_SOURCE) BUILD=$(G6P_BUILD) THREADS=$(THREADS) CTS_BUFFERS_ONLY=1 \
   FLOORPLAN_INPUTS="$(addprefix $(G6P_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6P_SOURCE)/tools/flow_settings.tcl"
 
 .PHONY: source-6p cases-6p synth-6p floorplan-6p place-6p global-route-6p final-6p handoff-6p signoff-6p \
