@@ -36,9 +36,10 @@ the flow's timing with sign-off's and the IR drop of run 25, the fault runs on t
 the third full pass (run 26). Rows 67 to 71 are the findings of the review of the plan for
 release 2.1, which worked a core reset between two frames with the same number, the start from
 power-up, the area on the locked outline, the saving at dense scenes and the IR drop between
-layouts. The last column names the testbench run that must show the
-fix, or says that nothing covers it yet. A row counts as shown only once its run passes on the
-RTL and on the final netlist.
+layouts. Row 72 concerns the configuration after a core reset and is fixed in releases 1.3.1,
+2.0.1 and 2.1.1. The last column names the testbench run that must show the fix, or says that
+nothing covers it yet. A row counts as shown only once its run passes on the RTL and on the final
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +90,9 @@ RTL and on the final netlist.
      - A toggle crossing for the configuration ends with the two sides at opposite parity when one
        side alone is reset, so later writes are ignored or applied twice.
      - high
-     - Four-phase request and acknowledge. The APB side sends again after its own reset and when
-       core_ready rises, and the core resets to the defaults and applies a pending value at frame
-       start.
+     - Four-phase request and acknowledge. The APB side sends again after its own reset and after
+       a core reset (row 72), and the core resets to the defaults and applies a pending value at
+       frame start.
      - ``+test=resets``, ``+test=config``
    * - 7
      - With frames shorter than the snapshot crossing, a new snapshot overwrote one still in
@@ -157,7 +158,7 @@ RTL and on the final netlist.
        initializing the TAP, and a core reset would lose a selected instruction and a BIST status
        read in progress.
      - medium
-     - A new input ``por_n``, asserted by the chip only at power-up, resets the TAP, and
+     - A new power-on reset input, ``por_n``, resets the TAP, and
        Test-Logic-Reset still works. ``core_rst_n`` resets only the core side of the BIST logic,
        and a start request that a core reset meets is dropped rather than run twice.
      - ``+test=tap``, ``+test=resets``
@@ -179,7 +180,8 @@ RTL and on the final netlist.
      - high
      - The first configuration to arrive after a core reset becomes active one cycle later, and
        ``s_axis_tready`` stays low until then. The reset still reaches every core flip-flop
-       asynchronously, however short it is.
+       asynchronously, however short it is. The APB side's send after the reset follows the
+       core's configured level (row 72).
      - ``+test=config`` (limits programmed, then a reset across one edge and one between two
        edges, traffic as soon as ready rises, STATUS.core_ready seen to fall and rise), against
        the model. It fails on the RTL before the fix.
@@ -644,3 +646,17 @@ RTL and on the final netlist.
      - low
      - IR drop is held to the locked 1.6% per rail and reported with its worst instance.
      - sign-off's IR check of release 2.1 (run 30)
+   * - 72
+     - LIMIT_X, LIMIT_Y and AGREE programmed, ``apb_pclk`` stopped, and a core reset of 1 to 20
+       cycles whose sweep ends while ``apb_pclk`` is still stopped. ``apb_pclk`` runs again 600 to
+       3,000 core cycles later with ``s_axis_tvalid`` high. ``s_axis_tready`` stayed low for good
+       while STATUS read core_ready 1 and cfg_busy 0, because the APB side sent only on a rise of
+       its synchronized core_ready, which it never saw.
+     - high
+     - The core's ``configured`` flip-flop, cleared by the core reset and set two cycles after the
+       core takes its first send, crosses to the APB side as a level
+       (``u_apb_regs.u_core_configured_sync``). The APB side sends while it reads the core as ready
+       but not configured, and cfg_busy reads 1 then too (specification, Configuration).
+     - the directed bench of the configuration after a core reset (``make sim-config-resume``) on
+       the RTL and final netlists of releases 1.3.1, 2.0.1 and 2.1.1;
+       ``make sim-config-resume-selftest`` fails it on release 1.3's RTL

@@ -380,10 +380,11 @@ comes from the SRAM Liberty models and is an estimate.
 Clocks
 ======
 
-``core_clk`` (117.5 MHz), ``apb_pclk`` (50 MHz) and ``tap_tck`` (25 MHz) are asynchronous to one
-another, and every crossing between them is inside the block. In the scan modes the tester drives
-all three at 25 MHz in phase. The timing models leave the crossing bounds out, so the chip sees
-three independent clocks.
+``core_clk``, ``apb_pclk`` and ``tap_tck`` are asynchronous to one another, each within the range
+that the specification gives (Clocks, resets and crossings), and every crossing between them is
+inside the block. In the scan modes the tester drives all three from one 25 MHz waveform, as given
+under Scan below. The timing models leave the crossing bounds out, so the chip sees three
+independent clocks.
 
 ``core_clk`` enters on the west edge beside the feature input. Its tree has an early branch of its
 own for the intake registers and the ``s_axis_tready`` flip-flop, which hang straight off a root
@@ -462,9 +463,15 @@ domains and its lockup latches. To shift:
    flip-flops at once.
 3. Set ``scan_en`` high to shift, and low for the capture pulse. The clock gates are open while
    ``scan_en`` is high.
-4. Pulse all three clocks together at 25 MHz. Chain 0 starts with the ``tap_tck`` segment, whose
-   first cell is the TDO flip-flop, then passes through a lockup latch into ``apb_pclk`` and
-   through another into ``core_clk``. The other chains are ``core_clk`` only.
+4. In shift, pulse all three clocks together at 25 MHz. For the capture pulse, pulse one clock
+   domain at a time (``core_clk``, ``apb_pclk`` or ``tap_tck``) and hold the other two low for
+   that pattern's capture. The crossings between the domains are not timed for hold, so with two
+   domains pulsed together a crossing path shorter than the difference of the trees' insertion
+   delays could take the value launched by the same pulse.
+
+Chain 0 starts with the ``tap_tck`` segment, whose first cell is the TDO flip-flop, then passes
+through a lockup latch into ``apb_pclk`` and through another into ``core_clk``. The other chains
+are ``core_clk`` only.
 
 The chain description is generated from the routed layout of release 1.1 (run 10), where it is the
 same as on release 1.0's, since the change added no flip-flop. The scan shift simulation flushed
@@ -483,10 +490,10 @@ Memory BIST
 BIST runs March C- on all 12 macros at once. It is started and read through the TAP alone
 (instruction BIST_START, Run-Test/Idle, then BIST_STATUS), with the sequence and the status bit of
 each macro given in the interface description, Test access port. A run takes 5,640 core cycles
-(48.0 us at 117.5 MHz), including the drain of the pipeline and the sweep that clears the tables,
-during which ``s_axis_tready`` stays low. Sign-off's gate-level runs of release 1.1 (run 10) include
-the BIST run on the final netlist, with every macro passing, and the two runs with one macro stuck,
-which BIST reports as failed. The run record of run 9 shows these runs' lines for release 1.0.
+(specification, Memory BIST), 48.0 us at 117.5 MHz, and ends with the sweep that clears the
+tables. Sign-off's gate-level runs of release 1.1 (run 10) include the BIST run on the final
+netlist, with every macro passing, and the two runs with one macro stuck, which BIST reports as
+failed. The run record of run 9 shows these runs' lines for release 1.0.
 
 Hand-off views
 ==============

@@ -7,6 +7,7 @@ one per core cycle, and sends the motion vectors that it keeps to the vision DSP
 master port. Software sets the probe and filter limits and reads per-frame counters over APB. A
 test access port starts the memory BIST and reads its result. The block has three clock domains
 (``core_clk``, ``apb_pclk`` and ``tap_tck``), asynchronous to one another, and a reset for each.
+The range of each clock is given in the specification, Clocks, resets and crossings.
 
 This document gives what is seen at the ports and registers. How the matcher computes its result
 is in the specification, and the reference model in the repository follows it bit for bit.
@@ -37,7 +38,7 @@ three clocks run at 40 ns.
      - in
      - west
      - (clock)
-     - 8.51 ns (117.5 MHz), 40 ns in the scan modes
+     - timed at 8.51 ns (117.5 MHz), 40 ns in the scan modes
    * - ``core_rst_n``
      - 1
      - in
@@ -85,7 +86,7 @@ three clocks run at 40 ns.
      - in
      - south
      - (clock)
-     - 20 ns (50 MHz), 40 ns in the scan modes
+     - timed at 20 ns (50 MHz), 40 ns in the scan modes
    * - ``apb_presetn``
      - 1
      - in
@@ -127,7 +128,7 @@ three clocks run at 40 ns.
      - in
      - south
      - (clock)
-     - 40 ns (25 MHz)
+     - timed at 40 ns (25 MHz)
    * - ``tap_tms``, ``tap_tdi``
      - 1
      - in
@@ -257,7 +258,7 @@ credit signal and does not depend on ``s_axis_tvalid`` in the same cycle. It is 
 
 The latency from the edge that accepts a beat to the edge that loads its vector into the output
 register is 7 core cycles when the output is not stalled and the beat is not held at a frame
-start. With ``m_axis_tready`` held low, exactly 16 vectors wait in the output FIFO and none is lost.
+start. With ``m_axis_tready`` held low, 15 or 16 vectors wait in the output FIFO and none is lost.
 At full input rate with 2,048 signatures a frame, at least 997 signatures are accepted per 1,000
 core cycles, against a limit of 995.
 
@@ -288,7 +289,10 @@ takes effect at the edge that ends its setup phase.
      - RO
      - 0
      - [0] core_ready is 1 when the core is out of reset, its sweep is done and no BIST runs.
-       [1] cfg_busy is 1 while a configuration send is waiting or in progress.
+       [1] cfg_busy is 1 while a send is waiting (after a write to a limit or the APB reset),
+       while the APB side reads the core as ready but not configured (after a core reset, from
+       core_ready's rise at the end of the sweep until the core has taken the limits), and while
+       a send is in progress.
    * - 0x004
      - LIMIT_X
      - RW
@@ -352,14 +356,15 @@ Configuration
 The core holds an active configuration and a pending one. A send from the APB side carries all
 three limits into the pending register, and the pending value becomes active when the next
 frame-start beat is processed. The APB side sends after every write to a limit, after its own
-reset ends and whenever core_ready rises. A send asked for while one is in progress is made after
-it, with the register values of that time.
+reset ends and after every core reset (specification, Configuration). A send asked for while one
+is in progress is made after it, with the register values of that time.
 
 To have new limits apply from frame N, software writes them during frame N - 1, after the
 frame-start beat of N - 1 has been processed, and waits until STATUS.cfg_busy reads 0 before the
 frame-start beat of frame N reaches the block. The core then holds the values in its pending
-register. After a core reset, the first send to arrive becomes active at once and
-``s_axis_tready`` stays low until it has, so every frame after the reset uses the APB register
+register. With both clocks running and the core out of reset, cfg_busy reads 0 within 10
+``apb_pclk`` plus 10 ``core_clk`` cycles of the last write. After a core reset the first send
+becomes active at once (Resets, below), so every frame after the reset uses the APB register
 values. The defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) apply only if software has not changed
 them.
 
@@ -368,10 +373,12 @@ Counter snapshots
 
 At every frame start the core offers the counters of the frame that ends, with its number, and
 clears them. The snapshot is taken only when the previous one has finished its handshake, otherwise
-that frame is skipped. A handshake takes at most about 220 ns (two two-flop synchronizers each way
-plus the acknowledge flip-flops), so frames longer than 30 core cycles are never skipped. Software
-reads FRAME first, which freezes the matching counters, and then reads 0x014 to 0x028 in any order.
-A FRAME value that has not changed since the last read means that no new snapshot has arrived.
+that frame is skipped. A handshake passes two synchronizers each way plus the acknowledge
+flip-flops, so frames longer than 8 ``core_clk`` plus 8 ``apb_pclk`` cycles (30 core cycles at
+50 MHz) are never skipped. Software reads FRAME first, which freezes the matching counters, and
+then reads 0x014 to 0x028 in any order. An unchanged FRAME means that no new snapshot has arrived,
+except for frame 0's snapshot, which reads 0 as FRAME does after an APB reset, and after a core
+reset, which restarts the numbers.
 
 Test access port
 ================
@@ -500,10 +507,10 @@ Starting BIST and reading the result
 ------------------------------------
 
 From Test-Logic-Reset, the sequence below starts one BIST and reads its status. It needs
-``por_n`` and ``core_rst_n`` released, ``core_clk`` running at up to 117.5 MHz and ``tap_tck`` at up
-to 25 MHz. The APB side and the feature stream may be idle or held in reset. Each row is one rising
-edge of ``tap_tck``, with TMS and TDI set up before it. TDO changes on the falling edge, so the
-tester samples it on the next rising edge.
+``por_n`` and ``core_rst_n`` released, and ``core_clk`` and ``tap_tck`` running within their ranges
+(specification, Clocks, resets and crossings). The APB side and the feature stream may be idle or
+held in reset. Each row is one rising edge of ``tap_tck``, with TMS and TDI set up before it. TDO
+changes on the falling edge, so the tester samples it on the next rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -533,10 +540,9 @@ tester samples it on the next rising edge.
    * - 12 to 1,261
      - 0
      - x
-     - wait in Run-Test/Idle for at least 5,700 ``core_clk`` cycles, which at 117.5 MHz and
-       25 MHz is 1,250 TCK cycles (50 us). The run takes 5,640 core cycles (48.0 us) from the
-       request, including the drain and the sweep, and the crossings add a few core and TCK
-       cycles.
+     - wait in Run-Test/Idle for at least 1,250 TCK cycles (50 us). With ``core_clk`` at
+       117.5 MHz and ``tap_tck`` at 25 MHz this covers the 5,640 core cycles of a run
+       (specification, Memory BIST) and the crossings of the request and the status.
    * - next 4
      - 1, 1, 0, 0
      - x
@@ -586,31 +592,34 @@ the occupancy counters, both grid valid arrays, the per-frame counters and the f
 returns the active configuration to the defaults with no pending value. It also clears the BIST
 status (done, running, fail) and stops a running BIST. ``s_axis_tready`` and ``m_axis_tvalid`` are
 low from assertion. After the release, the initialization sweep writes 0 to every word of all 12
-macros in 512 cycles. The APB side sees core_ready fall, and when it rises again the APB side
-sends its current limits. The first send to arrive after the reset becomes active at once, and
-``s_axis_tready`` first rises after the sweep and that send, so the core takes no traffic while
-the APB side is held in reset. The frame that the reset cut short loses its counts, and the beats
-that follow count as frame 0. The APB registers and a received snapshot are not touched, nor is
-a snapshot whose handshake the reset cut short, since the held data have no reset. The TAP is not
-touched.
+macros in 512 cycles. When the APB side reads core_ready 1 with the core not configured, it sends
+its current limits. The first send to arrive after the reset
+becomes active at once, and ``s_axis_tready`` first rises after the sweep and that send, so the core
+takes no traffic while the APB side is held in reset. Once ``apb_pclk`` runs and the sweep is over,
+``s_axis_tready`` rises within 10 ``apb_pclk`` plus 10 ``core_clk`` cycles, and the programmed
+limits are in force from the first frame. This holds also when ``apb_pclk`` was stopped through the
+reset and the sweep. The frame that the reset cut short loses its counts, and the beats that follow count
+as frame 0. The APB registers and a received snapshot are not touched, nor is a snapshot whose
+handshake the reset cut short, since the held data have no reset. The TAP is not touched.
 
 APB reset (``apb_presetn``)
 ---------------------------
 
 The APB reset returns LIMIT_X, LIMIT_Y and AGREE to their defaults and clears FRAME, the received
 snapshot and the frozen counters. The held data of a send in progress are not reset, so the core
-can finish loading them. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 during the reset. When the reset ends, the APB side sends the defaults to the core, which makes them
-active at its next frame start. STATUS.cfg_busy reads 1 until that send is done, and
-STATUS.core_ready follows the core again two APB cycles after the release. The core keeps running, and the frame in progress keeps its active
-configuration.
+can finish loading them. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0 during the
+reset. When the reset ends, the APB side sends the defaults to the core, which makes them active
+at its next frame start. STATUS.cfg_busy reads 1 until that send is done. STATUS.core_ready follows
+the core from the fourth rising edge of ``apb_pclk`` after ``apb_presetn`` rises. The core keeps
+running, and the frame in progress keeps its active configuration.
 
 TAP reset (``por_n``)
 ---------------------
 
 The power-on reset puts the TAP controller in Test-Logic-Reset with BYPASS selected, drops a
 BIST request that has not yet been acknowledged and sets ``tap_tdo`` to 0. It does not touch a BIST
-that is already running, nor anything in the core or APB domains. ``por_n`` is asserted by the chip
-only at power-up.
+that is already running, nor anything in the core or APB domains. The chip asserts ``por_n`` only
+at power-up, but the block accepts it at any time.
 
 Test-Logic-Reset resets the controller and selects BYPASS as well, but it leaves the start
 handshake alone, so a BIST that was requested still runs.
@@ -680,9 +689,10 @@ each case. "Free" means that either order can happen and both results are correc
        Test-Logic-Reset through the first two rising edges of TCK, whatever TMS is.
    * - a core reset during a configuration or snapshot handshake
      - Each side returns to idle from its own reset and completes a handshake that the other side
-       left, so neither side hangs. A configuration send in progress is taken after the core's
-       reset ends, and the send on core_ready follows. A snapshot in transfer is either received
-       or dropped (free), and FRAME shows which.
+       left, so neither side hangs. The core takes a configuration send in progress after its
+       reset ends, or else the APB side sends once it reads the core as not configured. Either way
+       exactly one send configures the core. A snapshot in transfer is either received or dropped
+       (free), and FRAME shows which.
    * - an APB reset during a configuration or snapshot handshake
      - The core finishes the handshake it started. A snapshot that was in transfer is received
        after the reset ends. The APB side starts its send of the defaults only after the core has

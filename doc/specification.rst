@@ -151,10 +151,11 @@ grid macro, and the current one is cleared at frame start. We did not put a tag 
 Only its 8 spare bits are free, so a tag there would repeat every 256 frames, and a cell that never
 gets a feature (a sky region easily gives such cells) would then take a stale vector as valid.
 
-The filter passes a single match when its cell was empty last frame, or when
-``|dx - gdx| <= AGREE`` and ``|dy - gdy| <= AGREE`` against the cell's grid vector (gdx, gdy). A
-passed vector is written into the current grid at its cell, the last write in a frame wins, and the
-vector leaves on the output stream. A rejected vector is counted and dropped. The probe window is
+The filter passes a single match when the beat's cell was empty last frame, or when
+``|dx - gdx| <= AGREE`` and ``|dy - gdy| <= AGREE`` against the grid vector (gdx, gdy) of the beat's
+cell. This is the cell that gave the prediction, not the matched entry's. A passed vector is
+written into the current grid at the beat's cell, the last write in a frame wins, and the vector
+leaves on the output stream. A rejected vector is counted and dropped. The probe window is
 wide and the agreement window narrow on purpose, so that ambiguous matches show up as conflicts
 instead of hiding behind the filter.
 
@@ -288,9 +289,10 @@ Credit and back pressure
 The output FIFO has 16 entries in flip-flops. ``s_axis_tready`` is registered, so the credit test
 that sets it must count the beat that can be accepted in the cycle in which ready is computed.
 Ready rises only when the FIFO's free entries exceed the beats in flight (S0, the hold queue and S1
-to S6) plus one. With ``m_axis_tready`` held low, exactly 16 vectors wait and none is lost. An
-earlier version compared the free entries with the beats in flight alone, which let a 17th vector
-into the FIFO.
+to S6) plus one. Comparing the free entries with the beats in flight alone would let a 17th vector
+into the FIFO. The rule counts every beat in flight, whether or not it will give a vector, and
+the interface description (Handshake and flow control) gives how many vectors wait while the
+output is stalled.
 
 Initialization sweep
 --------------------
@@ -308,40 +310,75 @@ active set and a pending set. A value that arrives from the APB side goes to the
 becomes active at the next frame start, so a frame never sees its limits change. A core reset
 returns the active set to the defaults and drops the pending one.
 
-After a core reset the APB side sends its values again when it sees core_ready rise (it also sends
-them when its own reset ends, which may happen during the sweep). The first value to arrive after a
-core reset becomes active one cycle later, without waiting for a frame start, and
-``s_axis_tready`` stays low until then. No beat has been taken at that point, so no frame sees its
-limits change. The frames after a core reset therefore always use the programmed values, however
-short the reset was. The core takes no traffic while the APB side is held in reset or its clock is
-stopped.
+The core keeps a flip-flop ``configured`` (in ``cfm_core``), which the core reset clears. The first
+send to arrive after a core reset becomes active at once, without waiting for a frame start, and
+sets ``configured`` two cycles later. The intake takes no beat until ``configured`` is 1, so no
+frame sees its limits change, and the frames after a core reset use the programmed values however
+short the reset was.
+
+``configured`` leaves the core as a level and crosses to the APB side through a ``cfm_sync`` pair
+(``u_apb_regs.u_core_configured_sync``). The APB side wants a send while its pending flag is set,
+which every write to a limit register and the end of its own reset do, or while it reads the core
+as ready (core_ready, synchronized as well) but not configured. Waiting for core_ready keeps the
+APB side from sending while the core is held in reset or sweeping. A wanted send starts when no request is out and the acknowledge synchronizer
+reads 0. Because the APB side looks at a level, it also serves a core reset that ``apb_pclk``
+never sees. For example, with ``apb_pclk`` stopped from before a core reset until after its sweep,
+the APB side reads the core as ready but not configured as soon as its clock runs again, and
+sends. A second core reset during the sweep, after a send has arrived, clears ``configured``
+again and gets a send of its own once core_ready rises.
+
+Once the core has taken a send, the synchronized level still reads "not configured" for a few
+``apb_pclk`` cycles. The request is still out during that time, and the level has risen before
+the acknowledge synchronizer clears, so exactly one send follows a core reset. A BIST run leaves
+``configured`` set, so after a BIST the core takes traffic without a send, whether or not
+``apb_pclk`` runs. Besides qualifying the level, core_ready goes to STATUS.core_ready and to the
+BIST controller.
+
+This is the mechanism of releases 1.3.1, 2.0.1 and 2.1.1. Releases 1.0 to 1.3, 2.0 and 2.1 send on
+a rise of the synchronized core_ready instead, which a core reset that ``apb_pclk`` does not see
+never gives (design review row 72).
 
 Clocks, resets and crossings
 ============================
 
-The block has three clocks, asynchronous to one another.
+The block has three clocks, asynchronous to one another. Timing is closed at the periods of the
+table, and the block works at any frequency within the range given beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 56
+   :widths: 14 11 11 24 40
 
    * - clock
      - functional
      - scan modes
+     - range
      - drives
    * - ``core_clk``
      - 8.51 ns
      - 40 ns
+     - up to 117.5 MHz (125 MHz in releases 1.2 and later), and above 3/4 of ``apb_pclk``'s
+       frequency
      - pipeline, tables and grid, occupancy, counters, sweep, BIST controller, core ends of the
        crossings
    * - ``apb_pclk``
      - 20 ns
      - 40 ns
+     - 1 MHz to 50 MHz
      - APB registers and the APB ends of the crossings
    * - ``tap_tck``
      - 40 ns
      - 40 ns
+     - up to 25 MHz
      - TAP controller, instruction and data registers, TDO
+
+The lower bounds come from the held data of the register crossings below. After its own reset the
+APB side waits at least four ``apb_pclk`` cycles before it loads a send again, and the core can
+still load the old data up to three core edges after the request falls, so ``core_clk`` must run
+at more than 3/4 of ``apb_pclk``'s frequency (37.5 MHz at an ``apb_pclk`` of 50 MHz). After a core
+reset drops the snapshot request, the APB side can still load the old snapshot for three
+``apb_pclk`` edges, which must pass within the sweep's 512 core cycles (4.1 us at 125 MHz). At
+1 MHz they take 3 us. The snapshot bound of the interface description (Counter snapshots) is given
+in both clocks and holds over these ranges.
 
 Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
 
@@ -368,6 +405,9 @@ qualified by a synchronized request or status.
    * - core_ready
      - core to APB
      - single level through ``cfm_sync``
+   * - configured
+     - core to APB
+     - single level through ``cfm_sync`` (``u_apb_regs.u_core_configured_sync``)
    * - counter snapshot
      - core to APB
      - 162 bits of held data with a four-phase request and acknowledge
@@ -424,7 +464,8 @@ Timing is closed in four modes. Each mode fixes pins by case analysis as below.
    * - capture
      - all 40 ns
      - ``scan_mode`` 1, ``scan_en`` 0
-     - one functional cycle between shifts, with clock gates on their functional enables
+     - one capture pulse between shifts, in one clock domain at a time (integration notes, Scan),
+       with clock gates on their functional enables
 
 The port budgets of the interface description hold in every mode.
 
@@ -488,7 +529,8 @@ A run goes through these steps:
 5. One idle cycle, ``A_BIST_EN`` = 0, one idle cycle.
 6. The initialization sweep (512 cycles), after which done is set.
 
-A run takes about 5,700 core cycles, well under the limit of 50,000. The workload of the macros
+A run takes 5,640 core cycles from ``s_axis_tready``'s fall at the request to its rise after the
+sweep, when no beat is in flight. This is well under the limit of 50,000. The workload of the macros
 during the march is the heaviest load of the block, and the power of this run sets the IR drop
 budget below.
 
@@ -1090,10 +1132,10 @@ review row 33). With the reset term, a reset in the ENABLE cycle leaves both E a
 At a normal BIST end, ``A_BIST_EN`` now falls one edge later than in release 1.2, after the edge
 that enters FINISH, and the edges on both sides of the fall are idle as before. The grid's sweep
 starts where it did: the sweep enable gets the reset term only, and the sweep itself starts from
-the FINISH state, so its first write is at the same edge. A BIST takes 5,640 core cycles from start
-to done, as in release 1.2 (the ``bist`` run measures it). Every other user of ``bist_en`` sees
-the held copy too, which keeps the read registers and the S4 compare registers loading one cycle
-longer after the march and changes no result.
+the FINISH state, so its first write is at the same edge. A BIST takes 5,640 core cycles, as in
+release 1.2 (the ``bist`` run measures it). Every other user of ``bist_en`` sees the held copy too,
+which keeps the read registers and the S4 compare registers loading one cycle longer after the
+march and changes no result.
 
 ``bist_en_held`` is a spare flip-flop outside the scan chains, the block's only functional
 flip-flop that is not a scan cell, against the requirement of full scan. A metal-only fix can't add
@@ -1943,9 +1985,9 @@ Residual risks
   frame start changes nothing). The fourth holds ready low one cycle longer behind a held
   frame-start beat, which stays within the 6 stall cycles and 995 signatures per 1,000 cycles that
   this document allows, so no test can tell it from the design.
-* Frames shorter than about 30 core cycles can lose their counter snapshot, which the FRAME register
-  shows. A frame of one signature also costs up to 6 stall cycles, so a stream of very short frames
-  runs at a fraction of the full rate.
+* Frames shorter than the snapshot bound of the interface description (Counter snapshots) can lose
+  their counter snapshot, which the FRAME register shows. A frame of one signature also costs up to
+  6 stall cycles, so a stream of very short frames runs at a fraction of the full rate.
 * About 11% of the entries overflow at 2,048 signatures a frame with five ways, on random
   signatures. Real census signatures cluster more, and the hash has not been tried on them.
 * The kit's extra DRC rule sets are not part of either sign-off configuration, as at a release of
