@@ -91,6 +91,10 @@ signoff:
 	done; \
 	step "timing of hand-off views" $(MAKE) --no-print-directory handoff-timing \
 	  SIGNOFF_REPORT=$(BUILD)/signoff/$(SIGNOFF_NAME)/report.json; \
+	if [ -n "$(SIGNOFF_RESUME_SOURCE)" ]; then \
+	  step "configuration after reset" $(MAKE) --no-print-directory sim-config-resume-netlist \
+	    RESUME_SOURCE=$(SIGNOFF_RESUME_SOURCE) RESUME_NETLIST=$(HANDOFF)/cfm.v THREADS=2; \
+	fi; \
 	if [ -n "$(SIGNOFF_SAME_NETS)" ]; then \
 	  step "released nets unchanged" python3 scripts/compare_nets.py $(SIGNOFF_SAME_NETS) $(SIGNOFF_DEF); \
 	fi; \
@@ -292,7 +296,8 @@ signoff-131:
 	  SIGNOFF_BUILDS="synth final eco-synth eco-layout eco-handoff source-131 synth-131 final-131 handoff-131" \
 	  SIGNOFF_DEF=$(R131_SPARES)/results/final.def \
 	  SCAN_LAYOUT=$(R131_RESULTS)/6_final DFT_WORK=$(R131_SPARES)/dft HANDOFF=$(R131_SPARES)/handoff \
-	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef
+	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef \
+	  SIGNOFF_RESUME_SOURCE=$(R131_BUILD)/source
 
 # Six-way derivative (release 2.0.1): release 1.3's RTL, that is release 1.0's sources with the
 # patches of eco/, cfm125/ and metal/, and the fixes, then the derivative's own patches in cfm6/ (WAYS = 6, the
@@ -349,7 +354,8 @@ signoff-6:
 	  SIGNOFF_BUILDS="handoff-131 source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk \
-	  SIGNOFF_SAME_INTERFACE=$(R131_SPARES)/handoff/cfm.lef
+	  SIGNOFF_SAME_INTERFACE=$(R131_SPARES)/handoff/cfm.lef \
+	  SIGNOFF_RESUME_SOURCE=$(G6_SOURCE)
 
 # Six-way derivative with less power in operation (release 2.1): release 2.0's sources, patches and
 # flow files, then the patches of cfm6_power/ (reads of the previous set by the previous frame's
@@ -412,7 +418,8 @@ signoff-6p:
 	  SIGNOFF_BUILDS="handoff-6 source-6p synth-6p final-6p handoff-6p" SIGNOFF_DEF=$(G6P_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6P_LAYOUT)/6_final DFT_WORK=$(G6P_BUILD)/dft HANDOFF=$(G6P_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6P_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6P_SOURCE)/flow/config.mk \
-	  SIGNOFF_SAME_ABSTRACT=$(G6_BUILD)/handoff/cfm.lef
+	  SIGNOFF_SAME_ABSTRACT=$(G6_BUILD)/handoff/cfm.lef \
+	  SIGNOFF_RESUME_SOURCE=$(G6P_SOURCE)
 
 # Release 2.1's directed bench of the reads of the previous set runs with the bench runs of make
 # sim-all, on release 2.1's copy; its self-test runs it on release 2.0's copy and on release 2.1's
