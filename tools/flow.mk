@@ -109,10 +109,13 @@ $(FLOW_WORK)/results/placed.def: $(FLOW_RESULTS)/3_place.odb
 
 # The flow through placement and stitching, held to its constraints,
 # supplies and floorplan
+# The current releases bound the BIST enable to the macros' A_BIST_EN pins, which have no timing
+# arc, and laypnr notes that the bound cuts paths there (STA-3441). No path passes through a macro
+# input, so the note is let pass for those pins alone.
 place-check: place $(FLOW_WORK)/results/placed.def
 	rm -f $(FLOW_REPORTS)/place_check.json
 	-$(ORFS) run RUN_SCRIPT=$(ROOT)/tools/place_check.tcl RUN_LOG_NAME_STEM=place_check \
-	  OR_ARGS="--no-guess --run-record $(FLOW_REPORTS)/place_check.json" > /dev/null
+	  OR_ARGS="--no-guess --allow STA-3441:A_BIST_EN --run-record $(FLOW_REPORTS)/place_check.json" > /dev/null
 	@grep -q '"end": "pass"' $(FLOW_REPORTS)/place_check.json \
 	  || { tail -20 $(FLOW_LOGS)/place_check.log; echo "place check failed"; exit 1; }
 	@echo "place check passed: constraints, placement and supplies"
