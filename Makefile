@@ -256,8 +256,8 @@ R131_RESULTS := $(R131_SPARES)/flow/results/ihp-sg13g2/cfm/spares
 R131 = $(MAKE) --no-print-directory G125_BUILD=$(R131_BUILD) G125_PATCHES="$(R131_PATCHES)" SPARES_BUILD=$(R131_SPARES) \
   CTS_BUFFERS_ONLY=1
 
-.PHONY: source-131 synth-131 place-131 route-131 final-131 handoff-131 signoff-131 paths-131 scan-chains-131 \
-  pictures-131
+.PHONY: source-131 synth-131 place-131 equiv-placed-131 early-131 route-131 final-131 handoff-131 signoff-131 \
+  paths-131 scan-chains-131 pictures-131
 
 source-131:
 	$(R131) source-125
@@ -267,6 +267,13 @@ synth-131:
 
 place-131:
 	$(R131) place-125
+
+# Equivalence with its RTL and early sign-off, on what make place-131 left
+equiv-placed-131:
+	$(MAKE) --no-print-directory -C $(R131_BUILD)/source BUILD=$(R131_BUILD) THREADS=$(THREADS) equiv-placed
+
+early-131:
+	signoff run signoff/cfm131.toml -j $(THREADS) --out $(R131_BUILD)/early --early $(R131_BUILD)/flow/results/placed.def
 
 # Routed by the grade's flow, before the spare sets
 route-131:
@@ -313,7 +320,8 @@ G6_FLOORPLAN_INPUTS := config.mk tracks.tcl layers.tcl scan_replace.tcl floorpla
 G6 = $(MAKE) --no-print-directory -C $(G6_SOURCE) BUILD=$(G6_BUILD) THREADS=$(THREADS) CTS_BUFFERS_ONLY=1 \
   FLOORPLAN_INPUTS="$(addprefix $(G6_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6_SOURCE)/tools/flow_settings.tcl"
 
-.PHONY: source-6 cases-6 synth-6 floorplan-6 place-6 global-route-6 final-6 handoff-6 signoff-6 scan-chains-6 paths-6 pictures-6
+.PHONY: source-6 cases-6 synth-6 floorplan-6 place-6 equiv-placed-6 early-6 global-route-6 final-6 handoff-6 signoff-6 \
+  scan-chains-6 paths-6 pictures-6
 
 source-6:
 	rm -rf $(G6_BUILD)/staged
@@ -336,6 +344,13 @@ floorplan-6: synth-6
 # Through placement and scan stitching, with the placement checks
 place-6: synth-6
 	$(G6) place-check
+
+# Equivalence with its RTL and early sign-off, on what make place-6 left
+equiv-placed-6:
+	$(G6) equiv-placed
+
+early-6:
+	signoff run signoff/cfm6.toml -j $(THREADS) --out $(G6_BUILD)/early --early $(G6_BUILD)/flow/results/placed.def
 
 global-route-6: synth-6
 	$(G6) global-route
@@ -368,8 +383,8 @@ G6P_LAYOUT := $(G6P_BUILD)/flow/results/ihp-sg13g2/cfm/base
 G6P = $(MAKE) --no-print-directory -C $(G6P_SOURCE) BUILD=$(G6P_BUILD) THREADS=$(THREADS) CTS_BUFFERS_ONLY=1 \
   FLOORPLAN_INPUTS="$(addprefix $(G6P_SOURCE)/flow/,$(G6_FLOORPLAN_INPUTS)) $(G6P_SOURCE)/tools/flow_settings.tcl"
 
-.PHONY: source-6p cases-6p synth-6p floorplan-6p place-6p global-route-6p final-6p handoff-6p signoff-6p \
-  scan-chains-6p paths-6p pictures-6p
+.PHONY: source-6p cases-6p synth-6p floorplan-6p place-6p equiv-placed-6p early-6p global-route-6p final-6p handoff-6p \
+  signoff-6p scan-chains-6p paths-6p pictures-6p
 
 source-6p:
 	rm -rf $(G6P_BUILD)/staged
@@ -399,6 +414,12 @@ floorplan-6p: synth-6p
 
 place-6p: synth-6p
 	$(G6P) place-check
+
+equiv-placed-6p:
+	$(G6P) equiv-placed
+
+early-6p:
+	signoff run signoff/cfm6_power.toml -j $(THREADS) --out $(G6P_BUILD)/early --early $(G6P_BUILD)/flow/results/placed.def
 
 global-route-6p: synth-6p
 	$(G6P) global-route
