@@ -35,7 +35,8 @@ HANDOFF_CAP_UNIT.fast := 0.88
 -include tools/power.mk
 -include tools/config_resume.mk
 
-# Continuous integration: function checks, flow through global placement, equivalence and early sign-off
+# Continuous integration of the current releases: function checks, flow through global placement,
+# equivalence and early sign-off
 ci:
 	bash scripts/ci.sh
 

@@ -4,9 +4,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/steps
+begin=$SECONDS
 
 step() {
   local name=$1
@@ -14,56 +13,90 @@ step() {
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
     echo "--- $name passed in $((SECONDS - start)) s"
+    echo "$name passed $((SECONDS - start))" >> build/ci/steps
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
-    tail -25 "build/ci/$name.log"
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+    echo "$name FAILED $((SECONDS - start))" >> build/ci/steps
   fi
 }
 
-# Function: lock, design rules, testbench, mutants and coverage on the RTL
-step function signoff run signoff/cfm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff-function
+# The lock check of a sign-off run only says N/A when ../shared/lock is missing, so this step
+# requires the lock to be there and to pass.
+lock_passes() {
+  local out
+  out=$(signoff lock) || { echo "$out"; return 1; }
+  echo "$out"
+  grep -qx 'LOCK PASS' <<< "$out"
+}
 
-# Release 1.1: the patches applied to a copy, and the design and testbench checks on it, the alias run included
-step eco-source make eco-source
-step eco-function signoff run signoff/cfm_eco.toml --only lock,design,bench -j 8 --out build/ci/signoff-eco-function
+step lock lock_passes
 
-# The 125 MHz grade: its copy, and the design and testbench checks on it with the 8.0 ns clock
-step grade-source make source-125
-step grade-function signoff run signoff/cfm125.toml --only lock,design,bench -j 8 --out build/ci/signoff-grade-function
-
-# Release 1.3: its copy with the fix and the bench patch, and the design and testbench checks on it
-step metal-source make source-metal
-step metal-function signoff run signoff/cfm125_metal.toml --only lock,design,bench -j 8 --out build/ci/signoff-metal-function
-
-# Layout through global placement and scan stitching, with its own checks
-step synthesis make synth
-step placement make place-check
-
-# Equivalence of the placed netlist with the RTL
-step equivalence make equiv-placed
-
-# Constraints and taps on the placed design
-step early make early DEF=build/flow/results/placed.def
-
-# Six-way derivative: its copy with the cases of its own model at WAYS = 6, and the design and
-# testbench checks on it
+# Copies of releases 2.0.1 and 2.1.1
 step six-source make source-6
-step six-function signoff run signoff/cfm6.toml --only lock,design,bench -j 8 --out build/ci/signoff-six-function
-
-# Release 2.1: its copy, the design and testbench checks of release 2.0's locked bench on it, and the
-# directed bench of the reads of the previous set with its self-test on the bad versions
 step power-source make source-6p
-step power-function signoff run signoff/cfm6_power.toml --only lock,design,bench -j 8 --out build/ci/signoff-power-function
-step prev-reads make sim-prev-reads
-step prev-reads-selftest make sim-prev-reads-selftest
+
+# Later steps keep the copies with make's -o. Remaking a copy rewrites its bench cases and design
+# description, which the other lane may be reading at that moment.
+keep="-o source-6 -o source-6p -o source-131"
+
+# Layout lane (8 threads). Release 1.3.1's placement remakes its copy through the grade's rules,
+# which -o does not reach, so it runs first, before any step reads that copy.
+layout_lane() {
+  step r131-place make $keep place-131
+  step r131-equivalence make equiv-placed-131
+  step r131-early make early-131 THREADS=8
+
+  step six-place make $keep place-6
+  step six-equivalence make equiv-placed-6
+  step six-early make early-6 THREADS=8
+
+  step power-place make $keep place-6p
+  step power-equivalence make equiv-placed-6p
+  step power-early make early-6p THREADS=8
+
+  step r131-function signoff run signoff/cfm131.toml --only lock,design,bench,mutants,coverage -j 8 \
+    --out build/ci/signoff-r131-function
+}
+
+# Function lane (6 threads)
+function_lane() {
+  step power-function signoff run signoff/cfm6_power.toml --only lock,design,bench,mutants,coverage -j 6 \
+    --out build/ci/signoff-power-function
+  step six-function signoff run signoff/cfm6.toml --only lock,design,bench,mutants,coverage -j 6 \
+    --out build/ci/signoff-six-function
+
+  step prev-reads make $keep sim-prev-reads
+  step prev-reads-selftest make $keep sim-prev-reads-selftest
+
+  step config-resume make $keep sim-config-resume
+  step config-resume-selftest make $keep sim-config-resume-selftest
+}
+
+layout_lane &
+function_lane &
+wait
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
+echo "=== results"
+passed=0
+failed=0
+while read -r name result seconds; do
+  printf '%-24s %-7s %5s s\n' "$name" "$result" "$seconds"
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done < build/ci/steps
+
+while read -r name result seconds; do
+  [ "$result" = passed ] && continue
+  echo
+  echo "=== $name FAILED, last lines of build/ci/$name.log:"
+  tail -25 "build/ci/$name.log"
+done < build/ci/steps
+
+echo
+echo "ci: $passed passed, $failed failed in $((SECONDS - begin)) s"
 [ "$failed" -eq 0 ]
