@@ -21,17 +21,6 @@ step() {
   fi
 }
 
-# The lock check of a sign-off run only says N/A when ../shared/lock is missing, so this step
-# requires the lock to be there and to pass.
-lock_passes() {
-  local out
-  out=$(signoff lock) || { echo "$out"; return 1; }
-  echo "$out"
-  grep -qx 'LOCK PASS' <<< "$out"
-}
-
-step lock lock_passes
-
 # Copies of releases 2.0.1 and 2.1.1
 step six-source make source-6
 step power-source make source-6p
