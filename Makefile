@@ -248,16 +248,14 @@ signoff-metal:
 FIXES_PATCHES := $(sort $(wildcard fixes/*.patch))
 
 # Release 1.3.1: release 1.3's RTL with the fixes, laid out again by the 125 MHz grade's flow in a
-# folder of its own, then given spare cell sets as release 1.3's base has them. Its targets are the
-# grade's and the base's, run with their folders and patches moved.
+# folder of its own, with the patches of cfm131/ (spare cell sets fixed in the rows before placement,
+# as in the six-way derivative). Its targets are the grade's, run with their folder and patches moved.
 R131_BUILD := $(BUILD)/r131
-R131_PATCHES := $(METAL_PATCHES) $(FIXES_PATCHES)
-R131_SPARES := $(R131_BUILD)/spares
-R131_RESULTS := $(R131_SPARES)/flow/results/ihp-sg13g2/cfm/spares
-R131 = $(MAKE) --no-print-directory G125_BUILD=$(R131_BUILD) G125_PATCHES="$(R131_PATCHES)" SPARES_BUILD=$(R131_SPARES) \
-  CTS_BUFFERS_ONLY=1
+R131_PATCHES := $(METAL_PATCHES) $(FIXES_PATCHES) $(sort $(wildcard cfm131/*.patch))
+R131_LAYOUT := $(R131_BUILD)/flow/results/ihp-sg13g2/cfm/base
+R131 = $(MAKE) --no-print-directory G125_BUILD=$(R131_BUILD) G125_PATCHES="$(R131_PATCHES)" CTS_BUFFERS_ONLY=1
 
-.PHONY: source-131 synth-131 place-131 equiv-placed-131 early-131 route-131 final-131 handoff-131 signoff-131 \
+.PHONY: source-131 synth-131 place-131 equiv-placed-131 early-131 final-131 handoff-131 signoff-131 \
   paths-131 scan-chains-131 pictures-131
 
 source-131:
@@ -276,25 +274,21 @@ equiv-placed-131:
 early-131:
 	signoff run signoff/cfm131.toml -j $(THREADS) --out $(R131_BUILD)/early --early $(R131_BUILD)/flow/results/placed.def
 
-# Routed by the grade's flow, before the spare sets
-route-131:
+final-131:
 	$(R131) final-125
 
-final-131:
-	$(R131) spares-layout
-
 handoff-131:
-	$(R131) handoff-spares
+	$(R131) handoff-125
 
 paths-131:
 	$(R131) paths-125 PATHS_STAGE=$(PATHS_STAGE) PATHS_PARASITICS=$(PATHS_PARASITICS)
 
 scan-chains-131:
-	python3 scripts/chain_description.py $(R131_SPARES)/results/final.def \
+	python3 scripts/chain_description.py $(R131_BUILD)/flow/results/final.def \
 	  --title "Scan chains of release 1.3.1" --out doc/scan_chains_131.rst
 
 pictures-131:
-	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(R131_SPARES)/results/final.def \
+	$(MAKE) --no-print-directory routed-picture ROUTED_PICTURE_DEF=$(R131_BUILD)/flow/results/final.def \
 	  ROUTED_PICTURE_OUT=runs/cfm131_routed.png
 
 # Sign-off of release 1.3.1: release 1.1's views for the abstract comparison, its own build and views,
@@ -302,8 +296,8 @@ pictures-131:
 signoff-131:
 	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/cfm131.toml \
 	  SIGNOFF_BUILDS="synth final eco-synth eco-layout eco-handoff source-131 synth-131 final-131 handoff-131" \
-	  SIGNOFF_DEF=$(R131_SPARES)/results/final.def \
-	  SCAN_LAYOUT=$(R131_RESULTS)/6_final DFT_WORK=$(R131_SPARES)/dft HANDOFF=$(R131_SPARES)/handoff \
+	  SIGNOFF_DEF=$(R131_BUILD)/flow/results/final.def \
+	  SCAN_LAYOUT=$(R131_LAYOUT)/6_final DFT_WORK=$(R131_BUILD)/dft HANDOFF=$(R131_BUILD)/handoff \
 	  SIGNOFF_SAME_ABSTRACT=$(ECO_BUILD)/handoff/cfm.lef \
 	  SIGNOFF_RESUME_SOURCE=$(R131_BUILD)/source
 
@@ -370,7 +364,7 @@ signoff-6:
 	  SIGNOFF_BUILDS="handoff-131 source-6 synth-6 final-6 handoff-6" SIGNOFF_DEF=$(G6_BUILD)/flow/results/final.def \
 	  SCAN_LAYOUT=$(G6_LAYOUT)/6_final DFT_WORK=$(G6_BUILD)/dft HANDOFF=$(G6_BUILD)/handoff \
 	  SIGNOFF_FLOORPLAN_CHECK=$(G6_SOURCE)/scripts/check_floorplan.py SIGNOFF_FLOW_CONFIG=$(G6_SOURCE)/flow/config.mk \
-	  SIGNOFF_SAME_INTERFACE=$(R131_SPARES)/handoff/cfm.lef \
+	  SIGNOFF_SAME_INTERFACE=$(R131_BUILD)/handoff/cfm.lef \
 	  SIGNOFF_RESUME_SOURCE=$(G6_SOURCE)
 
 # Six-way derivative with less power in operation (release 2.1): release 2.0's sources, patches and
@@ -476,7 +470,7 @@ paths-6p:
 # The interface comparison of abstracts must pass on the derivative's against release 1.3's, and
 # fail on copies of the derivative's with two pins swapped, a pin on another edge, another
 # direction or layer, a pin removed, and a pin it cannot read
-INTERFACE_REFERENCE ?= $(R131_SPARES)/handoff/cfm.lef
+INTERFACE_REFERENCE ?= $(R131_BUILD)/handoff/cfm.lef
 INTERFACE_ABSTRACT ?= $(G6_BUILD)/handoff/cfm.lef
 
 .PHONY: abstract-interface-selftest

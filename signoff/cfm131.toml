@@ -1,12 +1,12 @@
 # Release 1.3.1: release 1.3's block with the configuration crossing as a level, the BIST enable bounded
-# to the macros and the capture procedure one clock domain at a time, laid out again with spare cell sets
+# to the macros and the capture procedure one clock domain at a time, laid out again with spare cell sets fixed before placement
 include = "signoff/cfm125.limits.toml"
 design = "build/r131/design.json"
 
 [files]
 synth = "build/r131/synth/cfm.v"
-def = "build/r131/spares/results/final.def"
-gds = "build/r131/spares/results/final.gds"
+def = "build/r131/flow/results/final.def"
+gds = "build/r131/flow/results/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
