@@ -529,6 +529,17 @@ A run goes through these steps:
 5. One idle cycle, ``A_BIST_EN`` = 0, one idle cycle.
 6. The initialization sweep (512 cycles), after which done is set.
 
+The idle cycles around a change of ``A_BIST_EN`` hold only if the change reaches every macro
+before that macro's next clock edge. The pin has no timing arc in the macros' Liberty, so from
+release 1.3.1, 2.0.1 and 2.1.1 on the func, bist and flow constraints bound the path from
+``u_bist_ctrl.bist_en`` and ``bist_en_held`` to every ``A_BIST_EN`` pin with a maximum delay,
+measured from the launching clock pin. At 8.0 ns the bound is 5.1 ns: the period less 1.5 ns, the
+largest amount by which the tree step clocks a memory early, 0.5 ns by which the engine's clock gate
+clocks the launching flip-flops after a plain leaf, and 0.9 ns, the largest setup of the macros'
+enable pins at the slow corner, as the margin for the pin itself. The flow repairs the path like
+any other, and sign-off reports its slack at both corners. A change can't arrive at a macro before
+the edge that launched it there, since every memory is clocked early, so the path needs no minimum.
+
 A run takes 5,640 core cycles from ``s_axis_tready``'s fall at the request to its rise after the
 sweep, when no beat is in flight. This is well under the limit of 50,000. The workload of the macros
 during the march is the heaviest load of the block, and the power of this run sets the IR drop
