@@ -19,7 +19,7 @@ HANDOFF_MODES := func bist shift capture
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,cfm.gds cfm.lef cfm.v \
   $(foreach corner,$(HANDOFF_CORNERS),cfm_$(corner).spef cfm_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),cfm_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),cfm_$(mode)_$(corner).sdc)))
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -96,12 +96,16 @@ $(HANDOFF)/cfm_%.lib: $(HANDOFF_DB) $(HANDOFF)/cfm_%.spef flow/timing_model.tcl 
 	  $(HANDOFF_RUN) flow/timing_model.tcl > $(HANDOFF_LOGS)/cfm_$*_lib.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_lib.log; exit 1; }
 
-# Flat constraints of each mode, with the port budgets resolved at the slow corner
-$(HANDOFF)/cfm_%.sdc: $(HANDOFF_DB) $(HANDOFF)/cfm_slow.spef flow/mode_sdc.tcl $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
-	@echo "constraints, $* mode: $@"
+# Flat constraints of each mode at each corner. The port budgets count from the register whose
+# clock arrives nearest the mean of the port registers', and that register differs between the
+# corners, so each corner's file resolves them with its own models and parasitics, as sign-off does.
+$(HANDOFF)/cfm_%.sdc: $(HANDOFF_DB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cfm_$(corner).spef) flow/mode_sdc.tcl \
+  $(HANDOFF_CONSTRAINTS) | $(SYNTH_DIR)/design.tcl
+	@echo "constraints, $(call timing_mode,$*) mode at the $(call timing_corner,$*) corner: $@"
 	@mkdir -p $(HANDOFF_LOGS)
-	@HANDOFF_LIBS="$(call corner_libs,slow)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/cfm_slow.spef \
-	  HANDOFF_SDC=$(ROOT)/constraints/cfm_$*.sdc HANDOFF_OUT=$@ \
+	@HANDOFF_LIBS="$(call corner_libs,$(call timing_corner,$*))" HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(HANDOFF)/cfm_$(call timing_corner,$*).spef \
+	  HANDOFF_SDC=$(ROOT)/constraints/cfm_$(call timing_mode,$*).sdc HANDOFF_OUT=$@ \
 	  $(HANDOFF_RUN) flow/mode_sdc.tcl > $(HANDOFF_LOGS)/cfm_$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_LOGS)/cfm_$*_sdc.log; exit 1; }
 
@@ -132,6 +136,6 @@ $(HANDOFF_LOGS)/cfm_%_timing.log: flow/handoff_timing.tcl FORCE | $(SYNTH_DIR)/d
 	@rm -f $@ $@.failed
 	@echo "timing, $(call timing_mode,$*) mode at the $(call timing_corner,$*) corner: $@"
 	@HANDOFF_LIBS="$(call corner_libs,$(call timing_corner,$*))" HANDOFF_NETLIST=$(HANDOFF)/cfm.v \
-	  HANDOFF_SPEF=$(HANDOFF)/cfm_$(call timing_corner,$*).spef HANDOFF_SDC=$(HANDOFF)/cfm_$(call timing_mode,$*).sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/cfm_$(call timing_corner,$*).spef HANDOFF_SDC=$(HANDOFF)/cfm_$*.sdc \
 	  $(HANDOFF_TIMING_RUN) flow/handoff_timing.tcl > $@ 2>&1 \
 	  || { mv $@ $@.failed; tail -5 $@.failed; exit 1; }
