@@ -380,9 +380,12 @@ netlist.
        check times the fix at those pins.
      - medium
      - The specification gives the reach by path class. ``A_BIST_EN`` changes only between two idle
-       edges, so its path has a whole cycle; the fix's path to the pins is read from sign-off's
-       timing.
-     - sign-off timing of release 1.3; ``A_BIST_EN`` path delay in the record of run 17
+       edges, so its path must reach every macro within one core period less the memories' early
+       clock. From releases 1.3.1, 2.0.1 and 2.1.1 on, the func, bist and flow constraints bound it
+       at 5.1 ns (specification, Memory BIST), so repair works on it and sign-off times it. Release
+       1.3 had no such bound; its path was measured by hand (run 15).
+     - sign-off timing of releases 1.3.1, 2.0.1 and 2.1.1 at the slow and fast corners (runs 37,
+       38 and 40)
    * - 39
      - The copy is unknown to a combinational ATPG, so with ``bist_en`` at 0 the OR's output is
        unknown in capture, which loses the ready logic and the read gates' enables. In scan mode a

@@ -340,6 +340,66 @@ The macros' share of these figures comes from the SRAM Liberty models and is an 
 hand-off Liberty of both releases holds timing only, with no leakage or internal power, so the
 chip takes the block's power from this table.
 
+Releases 1.3.1, 2.0.1 and 2.1.1
+===============================
+
+Releases 1.3.1, 2.0.1 and 2.1.1 take the places of releases 1.3, 2.0 and 2.1, with the same
+outlines, pins, supply taps, clocks, port budgets and modes. Each is a new layout of its release's
+RTL with three fixes. After a core reset the APB side sends its limits whenever it reads the core
+ready but not configured, so traffic resumes also when ``apb_pclk`` was stopped through the reset
+and its sweep (specification, Configuration). The path to the macros' ``A_BIST_EN`` pins is
+bounded in the func, bist and flow constraints and in the hand-off SDCs (specification, Memory
+BIST). The tester pulses one clock domain at a time for the capture pulse (Scan, below).
+
+What changes for the chip:
+
+* STATUS.cfg_busy also reads 1 from core_ready's rise after a core reset until the core has taken
+  the limits (interface description, STATUS).
+* The capture procedure pulses one clock domain at a time. Shift is unchanged.
+* Nothing at the abstract. ``make signoff-6`` compares release 2.0.1's interface with release
+  1.3.1's, ``make signoff-6p`` release 2.1.1's abstract with release 2.0.1's, and ``make
+  signoff-131`` release 1.3.1's with release 1.1's.
+* Release 1.3.1 places its spare sets before placement, as the six-way releases do, and its held
+  copy of ``bist_en`` is a scan cell. Its chains are in ``doc/scan_chains_131.rst``, those of
+  releases 2.0.1 and 2.1.1 in ``doc/scan_chains_6.rst`` and ``doc/scan_chains_6p.rst``.
+
+Their views come from ``make handoff-131`` (in ``build/r131/handoff/``), ``make handoff-6`` and
+``make handoff-6p``, with the constraints of each mode at each corner (Hand-off views, below).
+
+.. list-table:: Sign-off of releases 1.3.1 (run 41), 2.0.1 (run 38) and 2.1.1 (run 37)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.3.1
+     - 2.0.1
+     - 2.1.1
+   * - setup and hold inside the block, worst
+     - +0.383 and +0.083 ns
+     - +0.653 and +0.036 ns
+     - +0.267 and +0.084 ns
+   * - IR drop at BIST power, VDD and VSS
+     - 0.69% and 0.73%
+     - 0.65% and 0.74%
+     - 0.54% and 0.60%
+   * - power at the BIST workload
+     - 95.9 mW
+     - 112.6 mW
+     - 113.5 mW
+   * - cells as placed, spares
+     - 34,245, 3,560
+     - 37,360, 4,260
+     - 43,040, 4,260
+   * - scan chains
+     - 8 of 755 to 756
+     - 8 of 776 to 777
+     - 8 of 908 to 909
+
+The power figures rest on the SRAM Liberty models and are estimates. Power in operation of releases
+2.0.1 and 2.1.1 was read from the tool's totals (72.5 and 65.2 mW on the sustained workload, 76.7
+and 73.1 mW on the dense stimulus, record of runs 37 and 38), since the power table's own check
+failed on their BIST window.
+
 Supplies and taps
 =================
 
@@ -535,10 +595,16 @@ Hand-off views
        written in a session with that corner's libraries and parasitics alone, from the functional
        constraints without their driving cells
      - read back by the timer without error. Their port figures were not compared with sign-off's.
-   * - ``cfm_func.sdc``, ``cfm_bist.sdc``, ``cfm_shift.sdc``, ``cfm_capture.sdc``
+   * - ``cfm_MODE_CORNER.sdc`` for the modes func, bist, shift and capture at the slow, typical and
+       fast corners
      - the constraints of each mode, written flat from the routed database, with the port budgets
-       resolved against its clock tree
-     - each mode timed at each corner on ``cfm.v`` and the SPEF files by ``make handoff-timing``.
+       resolved against its clock tree at that corner, since the register whose clock arrives
+       nearest the port registers' mean, from which a budget counts, differs between the corners.
+       Views built before the release 1.3.1 commit hold one file per mode, resolved at the slow
+       corner.
+     - each mode timed at each corner on ``cfm.v``, the SPEF and that corner's SDC by ``make
+       handoff-timing``. Releases 1.3.1, 2.0.1 and 2.1.1 agree with sign-off within 3.3 ps (record
+       of runs 36 to 41).
        In run 10 the worst setup and hold slacks of all 24 mode and corner pairs were within 15 ps
        of sign-off's (setup up to 14.8 ps lower, because the layout tool's extraction gave 2.5%
        more capacitance); in run 14, with the grade's views extracted as sign-off extracts, within

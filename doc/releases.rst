@@ -2,11 +2,14 @@
 Releases
 ========
 
-The five-way block has had four releases, each built on the one before. Releases 1.0 and 1.1 run at
-117.5 MHz, and releases 1.2 and 1.3 at 125 MHz. Release 1.3 is the current release of the five-way
-block, and release 2.0, the six-way derivative, stands beside it. Release 2.1 is release 2.0 with
-less power in operation, for the same chip and in the same place. The README gives the figures of
-releases 1.3, 2.0 and 2.1. Releases 1.0 to 1.2 are unchanged by any of them.
+The five-way block has had five releases, each built on the one before. Releases 1.0 and 1.1 run
+at 117.5 MHz, and releases 1.2 to 1.3.1 at 125 MHz. Release 2.0, the six-way derivative, stands
+beside them, and release 2.1 is release 2.0 with less power in operation, for the same chip and in
+the same place. Releases 1.3.1, 2.0.1 and 2.1.1 are the current releases: new layouts of releases
+1.3, 2.0 and 2.1 with the fixes of ``fixes/`` (the configuration crossing as a level, the bound on
+``A_BIST_EN``, the capture procedure one clock domain at a time), whose figures the README gives.
+Releases 1.0 to 1.3, 2.0 and 2.1 are superseded and unchanged, and every one of them carries the
+hang of the feature input after a core reset inside a stop of ``apb_pclk`` (design review row 72).
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +51,22 @@ releases 1.3, 2.0 and 2.1. Releases 1.0 to 1.2 are unchanged by any of them.
      - runs 30, 31, 33, 34 and 35
      - release 2.0 reading only the ways that the previous frame filled, on release 2.0's outline,
        pins and taps
+   * - 1.3.1
+     - RELEASE_COMMIT
+     - 125 MHz
+     - runs 40 and 41
+     - release 1.3's RTL with the fixes, laid out again by the grade's flow with its spare sets
+       placed before placement
+   * - 2.0.1
+     - RELEASE_COMMIT
+     - 125 MHz
+     - run 38
+     - release 2.0 with the fixes, laid out again
+   * - 2.1.1
+     - RELEASE_COMMIT
+     - 125 MHz
+     - run 37
+     - release 2.1 with the fixes, laid out again
 
 A clone of the repository holds no tags. These lines set them on the release commits:
 
@@ -181,7 +200,13 @@ sign-off check reads.
 Commands of the earlier releases
 ================================
 
-These rules build and sign off releases 1.0 to 1.3 and are kept so that they rebuild byte for byte.
+These rules build and sign off releases 1.0 to 1.3 and are kept in the tree. No current build or
+CI step runs them. Release 1.3's spare step and its fix in metal (``make spares-layout``, ``make
+metal-layout``, ``make signoff-spares``, ``make signoff-metal``) run at release 1.3's commit
+05f2ba9; they last rebuilt release 1.3 and its base to their checksums in run 35, at db8126a, and
+were not run at later commits. Releases 2.0 and 2.1 build at 27ded2c and db8126a, where ``make
+signoff-6`` and ``make signoff-6p`` build them; at later commits these two targets build releases
+2.0.1 and 2.1.1.
 
 .. list-table::
    :header-rows: 1

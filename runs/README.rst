@@ -342,6 +342,60 @@ step.
      - 0
      - 54.9%
      - `clean checkout of release 2.1 <26-clean-checkout-2.1.rst>`_
+   * - 36
+     - release 2.1.1, ``make final-6p``, stopped in the tree step at an inverter of the tree
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 54.7% (placed)
+     - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
+   * - 37
+     - release 2.1.1, ``make final-6p`` and ``make signoff-6p`` with the record option
+     - 0 (+0.267, sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0
+     - 55.0%
+     - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
+   * - 38
+     - release 2.0.1, ``make signoff-6`` with the record option
+     - 0 (+0.653, sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0
+     - 52.8%
+     - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
+   * - 39
+     - release 1.3.1 with the spares after routing, ``make signoff-131``: SIGNOFF PASS, floorplan check and hand-off timing failed
+     - 0 (+0.014, sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 0
+     - 0
+     - 53.7%
+     - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
+   * - 40
+     - release 1.3.1 with the spares before placement, ``make signoff-131`` with the record option: SIGNOFF PASS, hand-off timing 21.5 ps off
+     - 0 (+0.383, sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0
+     - 53.7%
+     - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
+   * - 41
+     - run 40's layout, ``make signoff-131`` with the record option and the SDCs of each corner
+     - 0 (+0.383, sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0
+     - 53.7%
+     - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
 
 Release 2.1, the six-way derivative with less power in operation, takes its figures from run 30,
 whose ``make signoff-6p SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6_power`` in

@@ -71,42 +71,60 @@ cfm125_spares,setup_slack_ns,0.185939
 cfm125_spares,synth_cells,21961
 cfm125_spares,timed_endpoints,69176
 cfm125_spares,wire_length_um,2.51601e+06
+cfm131,bench_bist_cycles,5640
+cfm131,bench_bist_end_ns,50142
+cfm131,bench_bist_start_ns,5022
+cfm131,bench_latency_cycles,7
+cfm131,bench_signatures_per_kcycle,998
+cfm131,cell_area_um2,702605
+cfm131,core_area_um2,4.40234e+06
+cfm131,die_area_um2,4.49579e+06
+cfm131,excepted_endpoints,1804
+cfm131,exceptions,24
+cfm131,hold_slack_ns,0.082697
+cfm131,max_delays_ns,73.1
+cfm131,period_ns,8
+cfm131,power_mw,95.8927
+cfm131,setup_slack_ns,0.382657
+cfm131,synth_cells,21858
+cfm131,timed_endpoints,69220
+cfm131,wire_length_um,2.47028e+06
 cfm6,bench_bist_cycles,5640
-cfm6,bench_bist_end_ns,50222
-cfm6,bench_bist_start_ns,5102
+cfm6,bench_bist_end_ns,50142
+cfm6,bench_bist_start_ns,5022
 cfm6,bench_latency_cycles,7
 cfm6,bench_signatures_per_kcycle,998
-cfm6,cell_area_um2,750409
+cfm6,cell_area_um2,748498
 cfm6,core_area_um2,5.12928e+06
 cfm6,die_area_um2,5.23033e+06
-cfm6,excepted_endpoints,1788
-cfm6,exceptions,23
-cfm6,hold_slack_ns,0.017045
-cfm6,max_delays_ns,68
+cfm6,excepted_endpoints,1824
+cfm6,exceptions,24
+cfm6,hold_slack_ns,0.036226
+cfm6,max_delays_ns,73.1
 cfm6,period_ns,8
-cfm6,power_mw,112.175
-cfm6,setup_slack_ns,0.898047
-cfm6,synth_cells,23248
-cfm6,timed_endpoints,71648
-cfm6,wire_length_um,2.85932e+06
+cfm6,power_mw,112.559
+cfm6,setup_slack_ns,0.652677
+cfm6,synth_cells,22467
+cfm6,timed_endpoints,71688
+cfm6,wire_length_um,2.80936e+06
 cfm6_power,bench_bist_cycles,5640
-cfm6_power,bench_bist_end_ns,50222
-cfm6_power,bench_bist_start_ns,5102
+cfm6_power,bench_bist_end_ns,50142
+cfm6_power,bench_bist_start_ns,5022
 cfm6_power,bench_latency_cycles,7
 cfm6_power,bench_signatures_per_kcycle,998
-cfm6_power,cell_area_um2,856473
+cfm6_power,cell_area_um2,862283
 cfm6_power,core_area_um2,5.12928e+06
 cfm6_power,die_area_um2,5.23033e+06
-cfm6_power,excepted_endpoints,1788
-cfm6_power,exceptions,23
-cfm6_power,hold_slack_ns,0.069847
-cfm6_power,max_delays_ns,68
+cfm6_power,excepted_endpoints,1824
+cfm6_power,exceptions,24
+cfm6_power,hold_slack_ns,0.084239
+cfm6_power,max_delays_ns,73.1
 cfm6_power,period_ns,8
-cfm6_power,power_mw,113.383
-cfm6_power,setup_slack_ns,0.262031
-cfm6_power,synth_cells,26262
-cfm6_power,timed_endpoints,84192
-cfm6_power,wire_length_um,3.2103e+06
+cfm6_power,power_mw,113.5
+cfm6_power,setup_slack_ns,0.267224
+cfm6_power,synth_cells,26100
+cfm6_power,timed_endpoints,84232
+cfm6_power,wire_length_um,3.30889e+06
 cfm_eco,bench_bist_cycles,5640
 cfm_eco,bench_bist_end_ns,53424
 cfm_eco,bench_bist_start_ns,5427
