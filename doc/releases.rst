@@ -52,18 +52,18 @@ hang of the feature input after a core reset inside a stop of ``apb_pclk`` (desi
      - release 2.0 reading only the ways that the previous frame filled, on release 2.0's outline,
        pins and taps
    * - 1.3.1
-     - RELEASE_COMMIT
+     - d6e1acf
      - 125 MHz
      - runs 40 and 41
      - release 1.3's RTL with the fixes, laid out again by the grade's flow with its spare sets
        placed before placement
    * - 2.0.1
-     - RELEASE_COMMIT
+     - d6e1acf
      - 125 MHz
      - run 38
      - release 2.0 with the fixes, laid out again
    * - 2.1.1
-     - RELEASE_COMMIT
+     - d6e1acf
      - 125 MHz
      - run 37
      - release 2.1 with the fixes, laid out again
@@ -78,6 +78,9 @@ A clone of the repository holds no tags. These lines set them on the release com
    git tag -a v1.3 05f2ba9 -m "Release 1.3"
    git tag -a v2.0 27ded2c -m "Release 2.0"
    git tag -a v2.1 db8126a -m "Release 2.1"
+   git tag -a v1.3.1 d6e1acf -m "Release 1.3.1"
+   git tag -a v2.0.1 d6e1acf -m "Release 2.0.1"
+   git tag -a v2.1.1 d6e1acf -m "Release 2.1.1"
 
 Release 1.1
 ===========

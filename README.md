@@ -15,9 +15,9 @@ file, scan in 8 chains, a March C- BIST on every macro and an IEEE 1149.1 TAP.
 
 | release | commit | what it is | figures from |
 |---|---|---|---|
-| 2.1.1 | RELEASE_COMMIT | release 2.1 with the fixes below, laid out again: the six-way derivative that reads only the ways that the previous frame filled | run 37 |
-| 2.0.1 | RELEASE_COMMIT | release 2.0 with the fixes, laid out again: `WAYS` = 6, 14 macros, at 125 MHz on 2,800.98 x 1,867.32 um | run 38 |
-| 1.3.1 | RELEASE_COMMIT | release 1.3 with the fixes, laid out again: the five-way block at 125 MHz (12 macros, 2,596.86 x 1,731.24 um) with spare cells | runs 40 and 41 |
+| 2.1.1 | d6e1acf | release 2.1 with the fixes below, laid out again: the six-way derivative that reads only the ways that the previous frame filled | run 37 |
+| 2.0.1 | d6e1acf | release 2.0 with the fixes, laid out again: `WAYS` = 6, 14 macros, at 125 MHz on 2,800.98 x 1,867.32 um | run 38 |
+| 1.3.1 | d6e1acf | release 1.3 with the fixes, laid out again: the five-way block at 125 MHz (12 macros, 2,596.86 x 1,731.24 um) with spare cells | runs 40 and 41 |
 
 All three are current. The fixes, in `fixes/`, apply to all three: after a core reset the APB side
 sends its limits whenever it reads the core ready but not configured, so the feature input resumes
@@ -78,7 +78,7 @@ Open, each with its figures in `signoff/pending` or the design review:
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row, not tried again,
   since release 1.3's base was not built again).
 
-The figures here come from the commit RELEASE_COMMIT.
+The figures here come from the commit d6e1acf; CI ran at d7f9d4d, whose later commits change only the hand-off SDCs' rule, the tools' table and the documents.
 
 ## Documents
 
