@@ -35,7 +35,7 @@ record in [runs/](runs/README.rst).
 | hold, every corner | met with 50 ps uncertainty | +0.083 ns (fast corner) | +0.036 ns (fast corner) | +0.084 ns (fast corner) |
 | modes | func and bist at 125 MHz, shift and capture at 25 MHz | 84 of 84 slack items | 84 of 84 slack items | 84 of 84 slack items |
 | `A_BIST_EN` within 5.1 ns of its launch | bounded in func and bist | +1.345 ns slow, +3.733 ns fast | +1.944 ns slow, +4.004 ns fast | +1.528 ns slow, +3.821 ns fast |
-| traffic after a core reset inside a stop of `apb_pclk` | resumes once the clock runs | directed bench on RTL and final netlist | directed bench on RTL and final netlist | directed bench on RTL and final netlist |
+| traffic after a core reset inside a stop of `apb_pclk` | resumes at the latest once the clock runs | directed bench on RTL and final netlist | directed bench on RTL and final netlist | directed bench on RTL and final netlist |
 | port budgets | west 5.53 ns, east 3.83 ns outside | met | met | met |
 | outline, taps | release 1.1's; release 2.0's in its locked limits | release 1.1's abstract | 2,800.98 x 1,867.32 um, five taps per rail | release 2.0.1's abstract |
 | power, sustained workload | (release 2.1) at least 10% under release 2.0 | not measured | 72.5 mW, from the tool's total (run 38) | 65.2 mW, -10.1%, from the tool's total (run 37) |
