@@ -396,6 +396,15 @@ step.
      - 0
      - 53.7%
      - `fixes of the current releases <27-fixes-of-the-current-releases.rst>`_
+   * - 42
+     - release 1.3's base rebuilt (run 16's DEF), sign-off's frozen check alone: 7 of 7 items, nets_rerouted 1,432
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - as run 16
+     - `rerouted nets again <28-rerouted-nets-again.rst>`_
 
 Release 2.1, the six-way derivative with less power in operation, takes its figures from run 30,
 whose ``make signoff-6p SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6_power`` in

@@ -1,0 +1,32 @@
+=============================================================
+Run 42: the frozen check of release 1.3's base, tried again
+=============================================================
+
+The ``tool:`` row on the frozen check's figure of rerouted nets (``signoff/pending``,
+``tool-nets-rerouted``) was tried again at commit 38be918 on 2026-12-23.
+
+``make spares-layout`` built release 1.2, the 125 MHz grade, and release 1.3's base in the working
+build. Both final DEFs came out byte for byte as recorded in run 16 (MD5
+8d11c4341f5002164e01eeb48a6e2223 for the grade, 46df45706a69c7c3b8d053fccb324b88 for the base).
+
+``signoff run signoff/cfm125_spares.toml --only frozen`` (signoff 1.6d) on the base:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 90 s
+   figures: cells_added=3580 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1432
+
+The figure still counts the sets' 1,432 new tie nets as rerouted, so the row stays open. The
+project's own comparison of the released nets, the step ``released nets unchanged`` of ``make
+signoff-spares``, stands in; run by hand on the same two DEFs it gave:
+
+.. code-block:: text
+
+   compare_nets: 31609 nets of the start layout, 0 changed, 0 missing; 1432 nets added
+   NETS UNCHANGED
+
+Not run
+=======
+
+The rest of ``make signoff-spares`` (the other sign-off checks of the base and its own steps) was
+not run; the base is superseded, and run 16 signed it off on the same DEF.

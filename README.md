@@ -75,8 +75,8 @@ Open, each with its figures in `signoff/pending` or the design review:
   on, at one pair of clock frequencies.
 - The six-way fault runs inject only into way 5 of the table sets and the grid macros; the read
   registers' load gate of release 2.1.1 changes no output and no check covers it.
-- The sign-off command's figure of rerouted nets counts new nets (a `tool:` row, not tried again,
-  since release 1.3's base was not built again).
+- The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in run
+  42 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
 
 The figures here come from the commit d6e1acf; CI ran at d7f9d4d, whose later commits change only the hand-off SDCs' rule, the tools' table and the documents.
 
