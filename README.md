@@ -78,7 +78,7 @@ Open, each with its figures in `signoff/pending` or the design review:
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in run
   42 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
 
-The figures here come from the commit d6e1acf; CI ran at d7f9d4d, whose later commits change only the hand-off SDCs' rule, the tools' table and the documents.
+The figures here come from the commit d6e1acf; CI ran on a clean clone of b992f60 with an empty home (18 passed, 0 failed in 1,362 s); the commits after d6e1acf change only the documents and the run records.
 
 ## Documents
 
