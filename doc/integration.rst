@@ -468,10 +468,10 @@ description, Resets. In short:
    * - ``core_rst_n``
      - Clears the core (pipeline, FIFO, counters, frame number) and the core side of the BIST, and
        runs the 512-cycle sweep. ``s_axis_tready`` stays low until the sweep has ended and a
-       configuration from the APB side has arrived. The core takes a send that was in progress
-       when ``apb_pclk`` stopped after its reset, and otherwise needs ``apb_pclk`` running and
-       ``apb_presetn`` released before it takes traffic. The APB registers and the TAP are
-       untouched.
+       configuration from the APB side has arrived. A send that was out during the reset can
+       still arrive with ``apb_pclk`` stopped or ``apb_presetn`` asserted (interface description,
+       Core reset), and otherwise the core needs ``apb_pclk`` running and ``apb_presetn`` released
+       before it takes traffic. The APB registers and the TAP are untouched.
    * - ``apb_presetn``
      - Returns the limits to their defaults and clears the received counters. The core goes on,
        and the defaults reach it as a new configuration at its next frame start.

@@ -364,8 +364,8 @@ frame-start beat of N - 1 has been processed, and waits until STATUS.cfg_busy re
 frame-start beat of frame N reaches the block. The core then holds the values in its pending
 register. With both clocks running and the core out of reset, cfg_busy reads 0 within 10
 ``apb_pclk`` plus 10 ``core_clk`` cycles of the last write. After a core reset the first send
-becomes active at once (Resets, below), so every frame after the reset uses the APB register
-values. The defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) apply only if software has not changed
+becomes active at once (Resets, below), so the frames after the reset use the limits that this
+send carried. The defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) apply only if software has not changed
 them.
 
 Counter snapshots
@@ -594,8 +594,11 @@ status (done, running, fail) and stops a running BIST. ``s_axis_tready`` and ``m
 low from assertion. After the release, the initialization sweep writes 0 to every word of all 12
 macros in 512 cycles. When the APB side reads core_ready 1 with the core not configured, it sends
 its current limits. The first send to arrive after the reset
-becomes active at once, and ``s_axis_tready`` first rises after the sweep and that send, so the core
-takes no traffic while the APB side is held in reset. Once ``apb_pclk`` runs and the sweep is over,
+becomes active at once, and ``s_axis_tready`` first rises after the sweep and that send. An APB
+reset does not stop a send that the core has begun to take (Where requests meet), and the core
+begins to take a send that was out during its reset at the third rising edge of ``core_clk`` after
+``core_rst_n`` rises. Unless such a send has arrived, the core takes no traffic while the APB side
+is held in reset. Once ``apb_pclk`` runs, ``apb_presetn`` is released and the sweep is over,
 ``s_axis_tready`` rises within 10 ``apb_pclk`` plus 10 ``core_clk`` cycles, and the programmed
 limits are in force from the first frame. This holds also when ``apb_pclk`` was stopped through the
 reset and the sweep. The frame that the reset cut short loses its counts, and the beats that follow count

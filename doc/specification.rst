@@ -319,10 +319,11 @@ short the reset was.
 ``configured`` leaves the core as a level and crosses to the APB side through a ``cfm_sync`` pair
 (``u_apb_regs.u_core_configured_sync``). The APB side wants a send while its pending flag is set,
 which every write to a limit register and the end of its own reset do, or while it reads the core
-as ready (core_ready, synchronized as well) but not configured. Waiting for core_ready keeps the
-APB side from sending while the core is held in reset or sweeping. A wanted send starts when no request is out and the acknowledge synchronizer
-reads 0. Because the APB side looks at a level, it also serves a core reset that ``apb_pclk``
-never sees. For example, with ``apb_pclk`` stopped from before a core reset until after its sweep,
+as ready (core_ready, synchronized as well) but not configured. Waiting for core_ready keeps this
+second want from starting a send while the core is held in reset or sweeping; the send of a pending
+write can still be out during a core reset (interface description, Core reset). A wanted send
+starts when no request is out and the acknowledge synchronizer reads 0. Because the APB side looks
+at a level, it also serves a core reset that ``apb_pclk`` never sees. For example, with ``apb_pclk`` stopped from before a core reset until after its sweep,
 the APB side reads the core as ready but not configured as soon as its clock runs again, and
 sends. A second core reset during the sweep, after a send has arrived, clears ``configured``
 again and gets a send of its own once core_ready rises.

@@ -73,11 +73,6 @@ Open, each with its figures in `signoff/pending` or the design review:
 - Power, IR drop and the timing at the memory pins rest on the SRAM Liberty models.
 - The directed bench of the configuration after a core reset sees the limits from the second frame
   on, at one pair of clock frequencies.
-- Found by reasoning and not simulated: an APB reset that falls within two core cycles before a
-  core reset ends, while a configuration send is out, can leave the request visible to the core,
-  which then takes the held limits and opens its intake after the sweep with `apb_presetn` still
-  low; the interface description says the core takes no traffic while the APB side is held in
-  reset. Nothing hangs, and the defaults follow when the APB reset ends.
 - The six-way fault runs inject only into way 5 of the table sets and the grid macros; the read
   registers' load gate of release 2.1.1 changes no output and no check covers it.
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in run
