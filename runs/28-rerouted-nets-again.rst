@@ -1,6 +1,6 @@
-=============================================================
-Run 42: the frozen check of release 1.3's base, tried again
-=============================================================
+===================================================================
+Runs 42 and 43: the frozen check of release 1.3's base, tried again
+===================================================================
 
 The ``tool:`` row on the frozen check's figure of rerouted nets (``signoff/pending``,
 ``tool-nets-rerouted``) was tried again at commit 38be918 on 2026-12-23.
@@ -25,8 +25,24 @@ signoff-spares``, stands in; run by hand on the same two DEFs it gave:
    compare_nets: 31609 nets of the start layout, 0 changed, 0 missing; 1432 nets added
    NETS UNCHANGED
 
+Run 43
+======
+
+Tried again at commit 93dd0c6 on 2026-12-23, with the build folder empty at the start. ``make
+spares-layout`` rebuilt both final DEFs with the same MD5s as in runs 16 and 42 (8d11c434... for
+the grade, 46df4570... for the base). ``signoff run signoff/cfm125_spares.toml --only frozen``
+(signoff 1.6d, the version of run 42) gave the same result:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 82 s
+   figures: cells_added=3580 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1432
+
+``scripts/compare_nets.py`` on the two DEFs again gave ``31609 nets of the start layout, 0
+changed, 0 missing; 1432 nets added`` and ``NETS UNCHANGED``. The row stays open.
+
 Not run
 =======
 
 The rest of ``make signoff-spares`` (the other sign-off checks of the base and its own steps) was
-not run; the base is superseded, and run 16 signed it off on the same DEF.
+not run in either run; the base is superseded, and run 16 signed it off on the same DEF.

@@ -75,10 +75,10 @@ Open, each with its figures in `signoff/pending` or the design review:
   on, at one pair of clock frequencies.
 - The six-way fault runs inject only into way 5 of the table sets and the grid macros; the read
   registers' load gate of release 2.1.1 changes no output and no check covers it.
-- The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in run
-  42 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
+- The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in runs
+  42 and 43 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
 
-The figures here come from the commit d6e1acf; CI ran on a clean clone of b992f60 with an empty home (18 passed, 0 failed in 1,362 s); the commits after d6e1acf change only the documents and the run records.
+The figures here come from the commit d6e1acf; CI ran on a clean clone of 93dd0c6 with an empty home (18 passed, 0 failed in 1,438 s); the commits after d6e1acf change only the documents and the run records.
 
 ## Documents
 
