@@ -1,49 +1,13 @@
-# Directed bench of the configuration after a core reset, run in Poppy
+# Directed bench of the configuration after a core reset
 
 .PHONY: sim-config-resume sim-config-resume-selftest sim-config-resume-netlist
 
 RESUME_DIR := $(BUILD)/config_resume
 RESUME_BENCH := fixes/tb/cfm_config_resume_tb.sv
 RESUME_OLD_COPY := metal
-RESUME_OPTIONS = --top cfm_config_resume_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1
-RESUME_GATE_OPTIONS := -nospecify
-RESUME_KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-RESUME_ERRORS := ^ERROR:|^FATAL|assertion failed|ProcAssertFail
 
-# One run of the bench on the copy in $(1), with its files list, log, exit status and time in $(2).
-# Without a netlist in $(3) the RTL comes from the copy's design description. A netlist takes the
-# kit's cell models, and the copy's own cell models after them replace the kit's where both exist
-# (the simulator keeps the last definition). The bench goes first, so that the time scale of the
-# kit's files does not carry over to it. The number of ways comes from the copy's package and the
-# core clock from its design description.
-define resume_run
-	test -f $(1)/design.json || { echo "config resume: no design at $(1)"; exit 1; }
-	rm -rf $(2)/files.f $(2)/status
-	mkdir -p $(2)
-	echo $(RESUME_BENCH) > $(2)/files.f
-	$(if $(3),printf '%s\n' $(sort $(wildcard $(1)/tb/models/*.sv)) $(3) $(RESUME_KIT_VERILOG)/sg13g2_udp.v \
-	  $(RESUME_KIT_VERILOG)/sg13g2_stdcell.v $(sort $(wildcard $(1)/tb/cells/*.sv)) >> $(2)/files.f,
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print("\n".join(sys.argv[2] + "/" + name for name in design["files"]))' $(1)/design.json $(1) >> $(2)/files.f
-	printf '%s\n' $$(ls $(1)/tb/cells/*.sv $(1)/tb/models/*.sv | sort) >> $(2)/files.f)
-	for file in $$(cat $(2)/files.f); do test -f $$file || { echo "config resume: missing $$file"; exit 1; }; done
-	ways=$$(sed -n 's/^ *parameter int WAYS = \([0-9]*\);.*/\1/p' $(1)/rtl/cfm_pkg.sv); \
-	  period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1)/design.json); \
-	  test -n "$$ways" || { echo "config resume: no WAYS in $(1)/rtl/cfm_pkg.sv"; exit 1; }; \
-	  start=$$(date +%s.%N); status=0; \
-	  timeout 1200 poppy sim -f $(2)/files.f $(RESUME_OPTIONS) $(if $(3),$(RESUME_GATE_OPTIONS)) --cache $(2)/cache \
-	    +ways=$$ways +period_ns=$$period > $(2)/run.log 2> $(2)/run.err || status=$$?; \
-	  echo $$status > $(2)/status; \
-	  printf 'config resume: %s, exit %s in %.1f s\n' $(2) $$status $$(awk "BEGIN { print $$(date +%s.%N) - $$start }")
-	grep -E '^config resume:|^ERROR:|^CONFIG RESUME' $(2)/run.log || true
-endef
-
-# Passes on the PASS line as the last line, exit 0 and no error line
-define resume_passes
-	test "$$(cat $(1)/status)" = 0
-	tail -n 1 $(1)/run.log | grep -qx 'CONFIG RESUME PASS'
-	! grep -Eq '$(RESUME_ERRORS)' $(1)/run.log $(1)/run.err
-endef
+resume_run = $(call directed_run,$(1),$(2),$(3),$(RESUME_BENCH),cfm_config_resume_tb,config resume,CONFIG RESUME)
+resume_passes = $(call directed_passes,$(1),CONFIG RESUME)
 
 # Releases 1.3.1, 2.0.1 and 2.1.1 all run before any verdict, so that one failure leaves the
 # others' logs
@@ -64,7 +28,7 @@ sim-config-resume-selftest:
 	tail -n 1 $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.log | grep -qx 'CONFIG RESUME FAIL'
 	grep -q '^ERROR:.* restart: case 1: ' $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.log
 	grep -q '^ERROR:.* restart: case 2: ' $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.log
-	! grep -E '$(RESUME_ERRORS)' $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.log $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.err \
+	! grep -E '$(DIRECTED_ERRORS)' $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.log $(RESUME_DIR)/$(RESUME_OLD_COPY)/run.err \
 	  | grep -v '^[^:]*:ERROR:.* restart: '
 	echo "config resume selftest: release 1.3 fails the restart check alone, in cases 1 and 2"
 
