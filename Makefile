@@ -26,6 +26,7 @@ HANDOFF_CAP_UNIT.fast := 0.88
 
 # Tool-specific rules live in tools/
 -include tools/sim.mk
+-include tools/directed.mk
 -include tools/synth.mk
 -include tools/flow.mk
 -include tools/test.mk
@@ -34,6 +35,7 @@ HANDOFF_CAP_UNIT.fast := 0.88
 -include tools/prev_reads.mk
 -include tools/power.mk
 -include tools/config_resume.mk
+-include tools/apb_reset.mk
 
 # Continuous integration of the current releases: function checks, flow through global placement,
 # equivalence and early sign-off
@@ -453,6 +455,15 @@ ifneq ($(wildcard fixes/tb),)
 sim-all: sim-config-resume
 sim-config-resume: source-131 source-6 source-6p
 sim-config-resume-selftest: source-metal
+endif
+
+# Directed bench of the APB registers across an APB reset, on the RTL of the current releases'
+# copies; its self-test runs it on release 1.3.1's copy with one counter's reset value changed. Only
+# the project's root holds benches/.
+ifneq ($(wildcard benches),)
+sim-all: sim-apb-reset
+sim-apb-reset: source-131 source-6 source-6p
+sim-apb-reset-selftest: source-131
 endif
 
 scan-chains-6p:

@@ -60,6 +60,9 @@ function_lane() {
 
   step config-resume make $keep sim-config-resume
   step config-resume-selftest make $keep sim-config-resume-selftest
+
+  step apb-reset make $keep sim-apb-reset
+  step apb-reset-selftest make $keep sim-apb-reset-selftest
 }
 
 layout_lane &

@@ -100,8 +100,8 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off. The test c
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for releases 1.3.1, 2.0.1 and 2.1.1 on their copies, sign-off's lock, design, bench, mutant and coverage checks, synthesis and the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the release's RTL and sign-off's early check on the placed DEF with the release's configuration, and release 2.1.1's directed bench of the reads of the previous set and the directed bench of the configuration after a core reset, each with its self-test |
-| `make sim-all` | every testbench run in the simulator, release 2.1.1's directed bench of the reads of the previous set (`make sim-prev-reads`, with `make sim-prev-reads-selftest` on three bad versions) and the directed bench of the configuration after a core reset on the RTL of the three current releases (`make sim-config-resume`; `make sim-config-resume-selftest` must fail it on release 1.3's RTL, and `make sim-config-resume-netlist` runs it on a final netlist) |
+| `make ci` | the test command: for releases 1.3.1, 2.0.1 and 2.1.1 on their copies, sign-off's lock, design, bench, mutant and coverage checks, synthesis and the flow through global placement and scan stitching with its placement and floorplan checks, equivalence of the placed netlist with the release's RTL and sign-off's early check on the placed DEF with the release's configuration, and release 2.1.1's directed bench of the reads of the previous set, the directed bench of the configuration after a core reset and the directed bench of the APB registers across an APB reset, each with its self-test |
+| `make sim-all` | every testbench run in the simulator, release 2.1.1's directed bench of the reads of the previous set (`make sim-prev-reads`, with `make sim-prev-reads-selftest` on three bad versions) and the directed bench of the configuration after a core reset on the RTL of the three current releases (`make sim-config-resume`; `make sim-config-resume-selftest` must fail it on release 1.3's RTL, and `make sim-config-resume-netlist` runs it on a final netlist), and the directed bench of the APB registers across an APB reset on the same three (`make sim-apb-reset`, which checks that the six counters and FRAME read 0 after the resets, before and after a read of FRAME, and the snapshots and vectors of the hazards case around an APB reset; `make sim-apb-reset-selftest` must fail it on release 1.3.1's RTL with REJECTS' frozen copy reset to all ones) |
 | `make cases` | the reference model's bench cases in `tests/cases/` again |
 | `make synth`, `make final` | synthesis, and the layout to GDS (8 threads, fixed) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, the final netlist and the SDC of each of the four modes at each corner in `build/handoff/` |
