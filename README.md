@@ -56,7 +56,9 @@ simulation through all 8 chains, the reset simulation and their self-tests, the 
 taps and ports of the views, the abstract against the release it replaces, the hand-off parasitics
 and the timing of the hand-off views). Release 1.3.1 closed on the layout of run 40: `make signoff-131` with the record option gave SIGNOFF PASS with every own step passing in run 41, after its hand-off SDCs were written for each corner. The directed bench of the configuration after a
 core reset passes on the RTL and the final netlist of all three and fails release 1.3's RTL, and
-sign-off times the `A_BIST_EN` bound at both corners in func and bist (runs 37, 38 and 41). CI
+sign-off times the `A_BIST_EN` bound at both corners in func and bist (runs 37, 38 and 41). The
+directed bench of the APB registers across an APB reset passes on the RTL of all three and fails
+their RTL with REJECTS' frozen copy reset to all ones; it has not been run on the final netlists. CI
 (`.ci/run` on a clean clone of d7f9d4d, empty home) passed 18 of 18 steps in 26 minutes, beside two
 sign-off runs.
 
@@ -78,7 +80,7 @@ Open, each with its figures in `signoff/pending` or the design review:
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in runs
   42 and 43 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
 
-The figures here come from the commit d6e1acf; CI ran on a clean clone of 93dd0c6 with an empty home (18 passed, 0 failed in 1,438 s); the commits after d6e1acf change only the documents and the run records.
+The figures here come from the commit d6e1acf; CI ran on a clean clone of 8301d8e with an empty home (20 passed, 0 failed in 1,392 s); the commits after d6e1acf change only the documents, the run records, the make rules of the directed benches and the benches themselves, with no change to RTL, constraints or layout.
 
 ## Documents
 
