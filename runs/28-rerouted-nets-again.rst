@@ -1,6 +1,6 @@
-===================================================================
-Runs 42 and 43: the frozen check of release 1.3's base, tried again
-===================================================================
+========================================================================
+Runs 42 to 44: the frozen check of release 1.3's base, tried again
+========================================================================
 
 The ``tool:`` row on the frozen check's figure of rerouted nets (``signoff/pending``,
 ``tool-nets-rerouted``) was tried again at commit 38be918 on 2026-12-23.
@@ -41,8 +41,25 @@ the grade, 46df4570... for the base). ``signoff run signoff/cfm125_spares.toml -
 ``scripts/compare_nets.py`` on the two DEFs again gave ``31609 nets of the start layout, 0
 changed, 0 missing; 1432 nets added`` and ``NETS UNCHANGED``. The row stays open.
 
+Run 44
+======
+
+Tried again at commits 8301d8e and 8164a07 (which differ only in the README) on 2026-12-24, with no
+layout in the build folder at the start. ``make spares-layout`` took 11 min 43 s at 8 threads and
+rebuilt both final DEFs with the same MD5s (8d11c434... for the grade, 46df4570... for the base).
+``signoff run signoff/cfm125_spares.toml --only frozen`` (signoff 1.6d, the version of runs 42 and
+43) gave the same result:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 90 s
+   figures: cells_added=3580 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1432
+
+``scripts/compare_nets.py`` again gave ``31609 nets of the start layout, 0 changed, 0 missing;
+1432 nets added`` and ``NETS UNCHANGED``. The row stays open.
+
 Not run
 =======
 
 The rest of ``make signoff-spares`` (the other sign-off checks of the base and its own steps) was
-not run in either run; the base is superseded, and run 16 signed it off on the same DEF.
+not run in any of these runs; the base is superseded, and run 16 signed it off on the same DEF.
