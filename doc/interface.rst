@@ -363,9 +363,10 @@ To have new limits apply from frame N, software writes them during frame N - 1, 
 frame-start beat of N - 1 has been processed, and waits until STATUS.cfg_busy reads 0 before the
 frame-start beat of frame N reaches the block. The core then holds the values in its pending
 register. With both clocks running and the core out of reset, cfg_busy reads 0 within 10
-``apb_pclk`` plus 10 ``core_clk`` cycles of the last write. After a core reset the first send
-becomes active at once (Resets, below), so the frames after the reset use the limits that this
-send carried. The defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) apply only if software has not changed
+``apb_pclk`` plus 10 ``core_clk`` cycles of the last write, of ``apb_presetn`` rising and of the
+end of the sweep after a core reset, whichever is last. After a core reset the first send becomes
+active at once (Resets, below), so the frames after the reset use the limits that this send
+carried. The defaults (LIMIT_X 32, LIMIT_Y 32, AGREE 8) apply only if software has not changed
 them.
 
 Counter snapshots
@@ -374,11 +375,11 @@ Counter snapshots
 At every frame start the core offers the counters of the frame that ends, with its number, and
 clears them. The snapshot is taken only when the previous one has finished its handshake, otherwise
 that frame is skipped. A handshake passes two synchronizers each way plus the acknowledge
-flip-flops, so frames longer than 8 ``core_clk`` plus 8 ``apb_pclk`` cycles (30 core cycles at
-50 MHz) are never skipped. Software reads FRAME first, which freezes the matching counters, and
-then reads 0x014 to 0x028 in any order. An unchanged FRAME means that no new snapshot has arrived,
-except for frame 0's snapshot, which reads 0 as FRAME does after an APB reset, and after a core
-reset, which restarts the numbers.
+flip-flops, so frames longer than 8 ``core_clk`` plus 8 ``apb_pclk`` cycles (28 core cycles at
+125 MHz and 50 MHz) are never skipped. Software reads FRAME first, which freezes the matching
+counters, and then reads 0x014 to 0x028 in any order. An unchanged FRAME means that no new snapshot
+has arrived, except for frame 0's snapshot, which reads 0 as FRAME does after an APB reset, and
+after a core reset, which restarts the numbers.
 
 Test access port
 ================

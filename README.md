@@ -77,10 +77,9 @@ Open, each with its figures in `signoff/pending` or the design review:
   on, at one pair of clock frequencies.
 - The six-way fault runs inject only into way 5 of the table sets and the grid macros; the read
   registers' load gate of release 2.1.1 changes no output and no check covers it.
-- The interface gives no bound for STATUS.cfg_busy to clear after an APB reset (the directed bench
-  of the APB registers allows 4 `apb_pclk` cycles plus the bound after a write), and its snapshot
-  bound reads 30 core cycles where 8 `core_clk` plus 8 `apb_pclk` cycles make 28 at 125 MHz and
-  50 MHz. Both were found in writing that bench and are left as they stand.
+- No test holds STATUS.cfg_busy to the interface's bound after a reset: the directed bench of the
+  APB registers allows 4 `apb_pclk` cycles more than the bound after an APB reset, and no bench
+  times cfg_busy from the end of the sweep after a core reset.
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in runs
   42 to 44 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
 
