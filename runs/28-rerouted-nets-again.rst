@@ -1,5 +1,5 @@
 ========================================================================
-Runs 42 to 44: the frozen check of release 1.3's base, tried again
+Runs 42 to 45: the frozen check of release 1.3's base, tried again
 ========================================================================
 
 The ``tool:`` row on the frozen check's figure of rerouted nets (``signoff/pending``,
@@ -57,6 +57,24 @@ rebuilt both final DEFs with the same MD5s (8d11c434... for the grade, 46df4570.
 
 ``scripts/compare_nets.py`` again gave ``31609 nets of the start layout, 0 changed, 0 missing;
 1432 nets added`` and ``NETS UNCHANGED``. The row stays open.
+
+Run 45
+======
+
+Tried again at commit 5ab23c5 on 2026-12-24, with run 44's layout still in the build folder.
+``make spares-layout`` found every layout stage up to date (it redid the sources' copy, the GDS
+merge and the final checks) and took 1 min 13 s; the base's DEF kept its MD5 (46df4570...).
+``signoff run signoff/cfm125_spares.toml --only frozen`` (signoff 1.6d, the version of runs 42 to
+44) gave the same result; the console printed
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 82 s
+           note: clock_tree: frozen.except allows 358 changes
+
+and the report's figures were cells_added 3580, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 1432. ``scripts/compare_nets.py`` again gave ``31609 nets of the start layout, 0
+changed, 0 missing; 1432 nets added`` and ``NETS UNCHANGED``. The row stays open.
 
 Not run
 =======

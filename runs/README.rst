@@ -423,6 +423,15 @@ step.
      - not run
      - as run 16
      - `rerouted nets again <28-rerouted-nets-again.rst>`_
+   * - 45
+     - run 44 repeated at commit 5ab23c5 on run 44's layout (stages up to date): same DEF, frozen 7 of 7 items, nets_rerouted 1,432
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - as run 16
+     - `rerouted nets again <28-rerouted-nets-again.rst>`_
 
 Release 2.1, the six-way derivative with less power in operation, takes its figures from run 30,
 whose ``make signoff-6p SIGNOFF_RECORD=--record`` wrote the rows of ``cfm6_power`` in
