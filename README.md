@@ -83,7 +83,7 @@ Open, each with its figures in `signoff/pending` or the design review:
 - The sign-off command's figure of rerouted nets counts new nets (a `tool:` row; tried again in runs
   42 to 45 on release 1.3's base, rebuilt as in run 16, where it still counts the 1,432 new tie nets).
 
-The figures here come from the commit d6e1acf; CI ran on a clean clone of 8301d8e with an empty home (20 passed, 0 failed in 1,392 s); the commits after d6e1acf change only the documents, the run records, the make rules of the directed benches and the benches themselves, with no change to RTL, constraints or layout.
+The figures here come from the commit d6e1acf; CI ran on a clean clone of a978700 with an empty home (20 passed, 0 failed in 1,420 s); the commits after d6e1acf change only the documents, the run records, the make rules of the directed benches and the benches themselves, with no change to RTL, constraints or layout.
 
 ## Documents
 
